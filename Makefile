@@ -50,20 +50,32 @@ SLICE_MACRO_HALO := 2
 SLICE_PLACE_DENSITY := 0.62
 SLICE_SIGNAL_LAYERS := M2-M6
 
+# routing
+SLICE_GRT_ADJUSTMENT := 0.25
+SLICE_CLOCK_LAYERS := M4-M6
+
 FLOORPLAN_SETTINGS := SLICE_WIDTH=$(SLICE_WIDTH) SLICE_UTILIZATION=$(SLICE_UTILIZATION) \
   SLICE_MACRO_HALO=$(SLICE_MACRO_HALO)
 PLACE_SETTINGS := SLICE_PLACE_DENSITY=$(SLICE_PLACE_DENSITY) SLICE_SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS)
-SLICE_ENV := OUT_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS)
+ROUTE_SETTINGS := SLICE_GRT_ADJUSTMENT=$(SLICE_GRT_ADJUSTMENT)
+SLICE_ENV := OUT_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS)
 SYNTH_ENV = CLOCK_PERIOD_PS=$(SLICE_PERIOD_PS) SYNTH_KEEP_COST=$(SLICE_KEEP_COST) \
   SYNTH_GATE_MIN_FLOPS=$(SLICE_GATE_MIN_FLOPS) SLICE_RTL="$(SLICE_RTL)"
 
 # SLICE STAGES
-.PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place
+.PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-scan slice-place slice-cts slice-grt \
+  slice-drt slice-final slice-gds
 slice-synth: $(SLICE_DIR)/1_synth.v
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
 slice-pdn: $(SLICE_DIR)/3_pdn.odb
 slice-gpl: $(SLICE_DIR)/4_gpl.odb
+slice-scan: $(SLICE_DIR)/4_scan.odb
 slice-place: $(SLICE_DIR)/5_place.odb
+slice-cts: $(SLICE_DIR)/6_cts.odb
+slice-grt: $(SLICE_DIR)/7_grt.odb
+slice-drt: $(SLICE_DIR)/8_route.odb
+slice-final: $(SLICE_DIR)/9_final.v
+slice-gds: $(SLICE_DIR)/9_final.gds
 
 $(SLICE_DIR)/stamps/synth: FORCE
 	@$(call content_stamp,$@,$(SLICE_RTL) flow/slice/synth.tcl flow/common/kit.tcl flow/common/map.tcl,$(SYNTH_ENV) FWD_DEPTH=$(FWD_DEPTH))
@@ -72,7 +84,7 @@ $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/stamps/synth
 	cat $(SLICE_DIR)/reports/synth_summary.txt
 
 $(SLICE_DIR)/stamps/floorplan: $(SLICE_DIR)/1_synth.v FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/slice/floorplan.tcl flow/common/kit.tcl,$(FLOORPLAN_SETTINGS))
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/slice/floorplan.tcl flow/common/scan.tcl flow/common/kit.tcl,$(FLOORPLAN_SETTINGS))
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/stamps/floorplan
 	$(call run_stage,$(SLICE_DIR),2_floorplan,env $(SLICE_ENV) $(OPENROAD) flow/slice/floorplan.tcl)
 
@@ -86,10 +98,50 @@ $(SLICE_DIR)/stamps/gpl: $(SLICE_DIR)/3_pdn.odb FORCE
 $(SLICE_DIR)/4_gpl.odb: $(SLICE_DIR)/stamps/gpl
 	$(call run_stage,$(SLICE_DIR),4_gpl,env $(SLICE_ENV) $(OPENROAD) flow/slice/gpl.tcl)
 
-$(SLICE_DIR)/stamps/place: $(SLICE_DIR)/4_gpl.odb FORCE
+$(SLICE_DIR)/stamps/scan: $(SLICE_DIR)/4_gpl.odb FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/slice/scan.tcl flow/common/scan.tcl flow/common/kit.tcl,)
+$(SLICE_DIR)/4_scan.odb: $(SLICE_DIR)/stamps/scan
+	$(call run_stage,$(SLICE_DIR),4_scan,env $(SLICE_ENV) $(OPENROAD) flow/slice/scan.tcl)
+	cat $(SLICE_DIR)/reports/scan_chains.txt
+
+$(SLICE_DIR)/stamps/place: $(SLICE_DIR)/4_scan.odb FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(SLICE_SDC) flow/slice/place.tcl flow/common/open.tcl flow/common/kit.tcl,$(PLACE_SETTINGS))
 $(SLICE_DIR)/5_place.odb: $(SLICE_DIR)/stamps/place
 	$(call run_stage,$(SLICE_DIR),5_place,env $(SLICE_ENV) $(OPENROAD) flow/slice/place.tcl)
+
+$(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/5_place.odb FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(SLICE_SDC) $(SLICE_DIR)/scan_chains.txt flow/slice/cts.tcl flow/common/clock.tcl \
+	  flow/common/scan.tcl flow/common/scan_order.tcl flow/common/corners.tcl flow/common/kit.tcl,$(PLACE_SETTINGS))
+$(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/stamps/cts
+	$(call run_stage,$(SLICE_DIR),6_cts,env $(SLICE_ENV) $(OPENROAD) flow/slice/cts.tcl)
+	cat $(SLICE_DIR)/reports/cts_slack.txt
+
+SLICE_ROUTE_ENV = $(SLICE_ENV) STAGE_SDC=$(SLICE_SDC) SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
+  GRT_ADJUSTMENT=$(SLICE_GRT_ADJUSTMENT) MAX_UTILIZATION=72 FREE_TEST_PORTS="scan_en test_mode" USE_CELLS= \
+  MACRO_LIBS_SS=$(SLICE_MACRO_LIB) MACRO_LIBS_FF=$(SLICE_MACRO_LIB) RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl
+SLICE_MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+$(SLICE_DIR)/stamps/grt: $(SLICE_DIR)/6_cts.odb FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(SLICE_SDC) flow/common/grt.tcl flow/common/corners.tcl flow/common/kit.tcl,$(SLICE_ROUTE_ENV))
+$(SLICE_DIR)/7_grt.odb: $(SLICE_DIR)/stamps/grt
+	$(call run_stage,$(SLICE_DIR),7_grt,env $(SLICE_ROUTE_ENV) $(OPENROAD) flow/common/grt.tcl)
+	cat $(SLICE_DIR)/reports/grt_slack.txt
+
+$(SLICE_DIR)/stamps/drt: $(SLICE_DIR)/7_grt.odb FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/common/drt.tcl flow/common/kit.tcl,$(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS))
+$(SLICE_DIR)/8_route.odb: $(SLICE_DIR)/stamps/drt
+	$(call run_stage,$(SLICE_DIR),8_drt,env $(SLICE_ROUTE_ENV) $(OPENROAD) flow/common/drt.tcl)
+	tail -3 $(SLICE_DIR)/reports/drt_violations.rpt || true
+
+$(SLICE_DIR)/9_final.v: $(SLICE_DIR)/8_route.odb
+	$(call run_stage,$(SLICE_DIR),9_final,env OUT_DIR=$(SLICE_DIR) $(OPENROAD) flow/common/final.tcl)
+$(SLICE_DIR)/9_final.def: $(SLICE_DIR)/9_final.v
+
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(SLICE_DIR)/9_final.gds: $(SLICE_DIR)/9_final.def flow/common/gds.sh
+	$(call run_stage,$(SLICE_DIR),9_gds,flow/common/gds.sh kcc_slice $< $@ \
+	  "$(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef" "$(KIT_GDS)")
 
 # EARLY SIGN-OFF
 # Constraints in every mode and corner, and the taps, on the globally placed slice.
@@ -147,9 +199,56 @@ ci-function-top:
 ci-function-slice:
 	signoff run signoff/kcc_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/kcc_slice
 ci-top-early: slice-place
-	$(MAKE) --no-print-directory top-slice-views top-synth
-	$(MAKE) --no-print-directory top-early
+	$(MAKE) --no-print-directory TOP_SLICE_ODB=$(SLICE_DIR)/5_place.odb top-slice-views top-synth
+	$(MAKE) --no-print-directory TOP_SLICE_ODB=$(SLICE_DIR)/5_place.odb top-early
 ci: ci-lock ci-function-top ci-function-slice slice-ci ci-top-early
 
 # TOP LEVEL
 include flow/top.mk
+
+# SIGNOFF
+# Every level from its RTL to GDS, each level's sign-off run in every mode, then the project's own
+# checks. A failing run does not stop the others: each verdict is kept, and the summary fails at
+# the end unless every one passed.
+SIGNOFF_DIR := build/signoff
+.PHONY: signoff signoff-slice signoff-top signoff-summary
+signoff-slice: $(SLICE_DIR)/9_final.gds
+	signoff run signoff/kcc_slice.toml --out $(SIGNOFF_DIR)/kcc_slice > $(SLICE_DIR)/logs/signoff.log 2>&1; \
+	  echo $$? > $(SLICE_DIR)/reports/signoff.status; tail -3 $(SLICE_DIR)/logs/signoff.log
+signoff-top: $(TOP_DIR)/9_final.gds signoff-slice
+	signoff run signoff/kcc_top.toml --out $(SIGNOFF_DIR)/kcc_top > $(TOP_DIR)/logs/signoff.log 2>&1; \
+	  echo $$? > $(TOP_DIR)/reports/signoff.status; tail -3 $(TOP_DIR)/logs/signoff.log
+signoff-summary:
+	@failed=0; \
+	for level in kcc_slice kcc_top; do \
+	  verdict=$$(tail -1 build/$$level/logs/signoff.log 2>/dev/null); \
+	  echo "$$level: $${verdict:-no sign-off run}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	done; \
+	exit $$failed
+signoff: signoff-slice signoff-top
+	$(MAKE) --no-print-directory signoff-summary
+
+# NETLIST SIMULATIONS
+# A flush of every scan chain, and a four-state reset run, on the final netlists by default.
+NETSIM_DIR := build/netsim
+NETSIM_SLICE_NETLIST ?= $(SLICE_DIR)/9_final.v
+NETSIM_SLICE_CHAINS ?= $(SLICE_DIR)/scan_chains_cts.txt
+NETSIM_TOP_NETLIST ?= $(TOP_DIR)/9_final.v
+NETSIM_TOP_CHAINS ?= $(TOP_DIR)/scan_chains_cts.txt
+SCAN_SHIFT := python3 scripts/scan_shift/check.py --build-dir $(NETSIM_DIR)/scan
+FOUR_STATE := python3 scripts/four_state.py --build-dir $(NETSIM_DIR)/four_state
+.PHONY: slice-scan-shift top-scan-shift test-scan-shift four-state four-state-netlist test-four-state
+slice-scan-shift:
+	$(SCAN_SHIFT) --netlist $(NETSIM_SLICE_NETLIST) --chains $(NETSIM_SLICE_CHAINS)
+top-scan-shift:
+	$(SCAN_SHIFT) --netlist $(NETSIM_TOP_NETLIST) --chains $(NETSIM_TOP_CHAINS) \
+	  --slice-netlist $(NETSIM_SLICE_NETLIST) --slice-chains $(NETSIM_SLICE_CHAINS)
+test-scan-shift:
+	$(SCAN_SHIFT) --netlist $(NETSIM_SLICE_NETLIST) --chains $(NETSIM_SLICE_CHAINS) --cases tests/cases
+four-state:
+	$(FOUR_STATE)
+four-state-netlist:
+	$(FOUR_STATE) --netlist $(NETSIM_TOP_NETLIST) --slice-netlist $(NETSIM_SLICE_NETLIST)
+test-four-state:
+	$(FOUR_STATE) --cases tests/cases

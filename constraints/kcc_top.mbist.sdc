@@ -51,7 +51,8 @@ set_output_delay {*}$outside -max 500 $update_out
 set_output_delay {*}$outside -min 0 $update_out
 
 # CORE_CLK: SCAN PORTS
-# Chains 0 to 18 shift in core_clk. In this mode they only see the slice views and the tied-off outputs.
+# Chains 0 to 18 shift in core_clk. With scan_en low the ports still reach the first and leave the last
+# flop of each chain, so they keep a budget here.
 set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
   scan_in[17] scan_in[18]}]

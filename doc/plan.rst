@@ -581,10 +581,13 @@ Test
 
 Full mux-D scan puts every flop on a chain, each chain within one clock
 domain, so no lockup latches are needed. Off the chains are only the
-reset synchronizers, which ``test_mode`` bypasses, and the TAP controller,
-instruction register and MBIST control register, which the TAP simulation
-covers. Each slice has 4 chains that start and end at its south edge. The
-top has 5 chains of its own: 3 in core_clk, 1 in apb_clk and 1 in tck.
+reset synchronizers (all four flops of each), which ``test_mode``
+bypasses, and the TAP controller, instruction register (shift and update
+stages), MBIST control register and the TDO flop, which the TAP
+simulation covers. The TDO flop changes on the falling edge of ``tck``,
+as IEEE 1149.1 requires. Each slice has 4 chains that start and end at
+its south edge. The top has 5 chains of its own: 3 in core_clk, 1 in
+apb_clk and 1 in tck.
 The top's ``scan_in`` and ``scan_out`` have 21 bits: 0 to 15 for the
 slices (chain c of slice s is bit 4s + c), 16 to 18 for core_clk, 19 for
 apb_clk and 20 for tck. Clock gating is inferred at every register group

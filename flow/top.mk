@@ -2,7 +2,7 @@
 TOP_DIR ?= build/kcc_top
 TOP_RTL ?= $(filter-out rtl/kcc_slice% rtl/kcc_rf128x64.v,$(sort $(wildcard rtl/kcc_*.v)))
 TOP_SLICE_STUB ?= rtl/kcc_slice.v
-TOP_SLICE_ODB ?= $(SLICE_DIR)/5_place.odb
+TOP_SLICE_ODB ?= $(SLICE_DIR)/8_route.odb
 TOP_SDC ?= constraints/kcc_top.func.sdc
 TOP_VIEW_DIR := $(TOP_DIR)/slice
 TOP_BUMPS_TOML := signoff/kcc_top.bumps.toml
@@ -15,8 +15,13 @@ TOP_GATE_MIN_FLOPS := 4
 # placement
 TOP_PLACE_DENSITY := 0.60
 
+# routing
+TOP_SIGNAL_LAYERS := M2-M7
+TOP_GRT_ADJUSTMENT := 0.25
+TOP_CLOCK_LAYERS := M5-M7
+
 TOP_ENV := OUT_DIR=$(TOP_DIR) SLICE_VIEW_DIR=$(TOP_VIEW_DIR) TOP_SDC=$(TOP_SDC) \
-  TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) BUMPS_TOML=$(TOP_BUMPS_TOML)
+  TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) BUMPS_TOML=$(TOP_BUMPS_TOML) TOP_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS)
 TOP_SYNTH_ENV = CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) SYNTH_GATE_MIN_FLOPS=$(TOP_GATE_MIN_FLOPS) \
   SLICE_STUB=$(TOP_SLICE_STUB) TOP_RTL="$(TOP_RTL)"
 # The IR estimate takes each slice's logic power from its synthesized cell count.
@@ -26,8 +31,8 @@ TOP_SLICE_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/kcc_slice_$(corner).
 TOP_VIEW_ENV := SLICE_ODB=$(TOP_SLICE_ODB) SLICE_SDC=$(SLICE_SDC) SLICE_VIEW_DIR=$(TOP_VIEW_DIR)
 
 # TOP STAGES
-.PHONY: top-synth top-slice-views top-floorplan top-pdn top-bumps top-ir-estimate top-gpl top-place \
-  top-ir-place top-early
+.PHONY: top-synth top-slice-views top-floorplan top-pdn top-bumps top-ir-estimate top-gpl top-scan top-place \
+  top-ir-place top-early top-cts top-grt top-drt top-final top-gds
 top-synth: $(TOP_DIR)/1_synth.v
 top-slice-views: $(TOP_VIEW_DIR)/kcc_slice.lef
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -35,7 +40,13 @@ top-pdn: $(TOP_DIR)/3_pdn.odb
 top-bumps: $(TOP_DIR)/bumps.csv
 top-ir-estimate: $(TOP_DIR)/reports/ir_3_pdn.txt
 top-gpl: $(TOP_DIR)/4_gpl.odb
+top-scan: $(TOP_DIR)/4_scan.odb
 top-place: $(TOP_DIR)/5_place.odb
+top-cts: $(TOP_DIR)/6_cts.odb
+top-grt: $(TOP_DIR)/7_grt.odb
+top-drt: $(TOP_DIR)/8_route.odb
+top-final: $(TOP_DIR)/9_final.v
+top-gds: $(TOP_DIR)/9_final.gds
 top-ir-place: $(TOP_DIR)/reports/ir_5_place.txt
 
 $(TOP_DIR)/stamps/synth: FORCE
@@ -55,7 +66,7 @@ $(TOP_SLICE_LIBS): $(TOP_VIEW_DIR)/kcc_slice.lef
 
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/1_synth.v $(TOP_VIEW_DIR)/kcc_slice.lef FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_VIEW_DIR)/kcc_slice_SS.lib flow/top/floorplan.tcl \
-	  flow/top/pins.tcl flow/common/kit.tcl flow/common/grid.tcl,$(TOP_ENV))
+	  flow/top/pins.tcl flow/common/kit.tcl flow/common/grid.tcl flow/common/scan.tcl,$(TOP_ENV))
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call run_stage,$(TOP_DIR),2_floorplan,env $(TOP_ENV) $(OPENROAD) flow/top/floorplan.tcl)
 	cat $(TOP_DIR)/reports/floorplan.txt
@@ -83,7 +94,13 @@ $(TOP_DIR)/stamps/gpl: $(TOP_DIR)/3_pdn.odb $(TOP_SLICE_LIBS) FORCE
 $(TOP_DIR)/4_gpl.odb: $(TOP_DIR)/stamps/gpl
 	$(call run_stage,$(TOP_DIR),4_gpl,env $(TOP_ENV) $(OPENROAD) flow/top/gpl.tcl)
 
-$(TOP_DIR)/stamps/place: $(TOP_DIR)/4_gpl.odb $(TOP_SLICE_LIBS) FORCE
+$(TOP_DIR)/stamps/scan: $(TOP_DIR)/4_gpl.odb FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/top/scan.tcl flow/common/scan.tcl flow/common/kit.tcl,)
+$(TOP_DIR)/4_scan.odb: $(TOP_DIR)/stamps/scan
+	$(call run_stage,$(TOP_DIR),4_scan,env $(TOP_ENV) $(OPENROAD) flow/top/scan.tcl)
+	cat $(TOP_DIR)/reports/scan_chains.txt
+
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/4_scan.odb $(TOP_SLICE_LIBS) FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) flow/top/place.tcl flow/top/rc.tcl,$(TOP_ENV))
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/stamps/place
 	$(call run_stage,$(TOP_DIR),5_place,env $(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top/place.tcl)
@@ -94,6 +111,40 @@ $(TOP_DIR)/stamps/ir_5_place: $(TOP_DIR)/5_place.odb $(TOP_DIR)/bumps.csv FORCE
 $(TOP_DIR)/reports/ir_5_place.txt: $(TOP_DIR)/stamps/ir_5_place
 	$(call run_stage,$(TOP_DIR),ir_5_place,env $(TOP_ENV) $(TOP_IR_ENV) IR_ODB=$(TOP_DIR)/5_place.odb $(OPENROAD) flow/top/ir_estimate.tcl)
 	cat $@
+
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/5_place.odb $(TOP_SLICE_LIBS) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_DIR)/scan_chains.txt flow/top/cts.tcl flow/top/rc.tcl \
+	  flow/common/clock.tcl flow/common/scan.tcl flow/common/scan_order.tcl flow/common/corners.tcl,$(TOP_ENV))
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/cts
+	$(call run_stage,$(TOP_DIR),6_cts,env $(TOP_ENV) $(OPENROAD) flow/top/cts.tcl)
+	cat $(TOP_DIR)/reports/cts_slack.txt
+
+TOP_RAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+TOP_ROUTE_ENV = $(TOP_ENV) STAGE_SDC=$(TOP_SDC) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) MAX_UTILIZATION=100 FREE_TEST_PORTS=scan_en USE_CELLS="DFFASRHQN*" \
+  MACRO_LIBS_SS="$(TOP_RAM_LIB) $(TOP_VIEW_DIR)/kcc_slice_SS.lib" MACRO_LIBS_FF="$(TOP_RAM_LIB) $(TOP_VIEW_DIR)/kcc_slice_FF.lib" \
+  RC_SCRIPT=flow/top/rc.tcl
+$(TOP_DIR)/stamps/grt: $(TOP_DIR)/6_cts.odb $(TOP_SLICE_LIBS) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) flow/common/grt.tcl flow/common/corners.tcl flow/top/rc.tcl,$(TOP_ROUTE_ENV))
+$(TOP_DIR)/7_grt.odb: $(TOP_DIR)/stamps/grt
+	$(call run_stage,$(TOP_DIR),7_grt,env $(TOP_ROUTE_ENV) $(OPENROAD) flow/common/grt.tcl)
+	cat $(TOP_DIR)/reports/grt_slack.txt
+
+$(TOP_DIR)/stamps/drt: $(TOP_DIR)/7_grt.odb FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/common/drt.tcl flow/common/kit.tcl,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS))
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/stamps/drt
+	$(call run_stage,$(TOP_DIR),8_drt,env $(TOP_ROUTE_ENV) $(OPENROAD) flow/common/drt.tcl)
+	tail -3 $(TOP_DIR)/reports/drt_violations.rpt || true
+
+$(TOP_DIR)/9_final.v: $(TOP_DIR)/8_route.odb
+	$(call run_stage,$(TOP_DIR),9_final,env OUT_DIR=$(TOP_DIR) $(OPENROAD) flow/common/final.tcl)
+$(TOP_DIR)/9_final.def: $(TOP_DIR)/9_final.v
+
+# The slice's GDS goes in with the cells', so that the top's stream holds the whole chip.
+$(TOP_DIR)/9_final.gds: $(TOP_DIR)/9_final.def $(SLICE_DIR)/9_final.gds flow/common/gds.sh
+	$(call run_stage,$(TOP_DIR),9_gds,flow/common/gds.sh kcc_top $< $@ \
+	  "$(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(TOP_VIEW_DIR)/kcc_slice.lef" \
+	  "$(KIT_GDS) $(SLICE_DIR)/9_final.gds")
 
 # CONSTRAINTS BEFORE ROUTING
 top-early: $(TOP_EARLY_INPUT)

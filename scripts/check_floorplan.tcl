@@ -55,12 +55,12 @@ judge [expr {[$core dy] % $row == 0 && [$die dy] % $row == 0}] \
 # Standard cells with taps, without fill or decap, plus the register files, over the core. The
 # floorplan sizes the core for 54% of the synthesized cells, and its target must stay within
 # 50-58%. Below 50% the slice is taller than its logic needs, and every copy costs the top that
-# height. Taps and placement repair then add 2 to 6 points, so the placed slice may reach 62%.
-# Above that, the clock tree, hold buffers and later repair would take the routed slice past
-# 68%, where ASAP7 blocks stop routing clean.
+# height. The scan flops add 3.4 points that the target does not count, and taps and placement
+# repair 2 to 8 more, so the placed slice may reach 66%. Above that, the clock tree, hold buffers
+# and later repair would take the routed slice past 70%, where ASAP7 blocks stop routing clean.
 set low 50.0
 set high 58.0
-set placed_high 62.0
+set placed_high 66.0
 set cell_area 0
 set macro_area 0
 set macros {}

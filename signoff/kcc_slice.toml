@@ -3,7 +3,8 @@ design = "designs/kcc_slice.json"
 
 [files]
 synth = "build/kcc_slice/1_synth.v"
-odb = "build/kcc_slice/5_place.odb"
+odb = "build/kcc_slice/8_route.odb"
+gds = "build/kcc_slice/9_final.gds"
 
 [[mode]]
 name = "func"

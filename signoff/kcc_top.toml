@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/kcc_top/1_synth.v"
-odb = "build/kcc_top/5_place.odb"
+odb = "build/kcc_top/8_route.odb"
+gds = "build/kcc_top/9_final.gds"
 
 # MODES
 [[mode]]
@@ -43,11 +44,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # MACROS
-# The slice views are written from the placed slice, one session for each corner.
+# The slice views are written from the routed slice, one session for each corner.
 [[macro]]
 name = "kcc_slice"
 lef = "build/kcc_top/slice/kcc_slice.lef"
-gds = "build/kcc_slice/6_final.gds"
+gds = "build/kcc_slice/9_final.gds"
 lib = { slow = "build/kcc_top/slice/kcc_slice_SS.lib", typical = "build/kcc_top/slice/kcc_slice_TT.lib", fast = "build/kcc_top/slice/kcc_slice_FF.lib" }
 
 [[macro]]

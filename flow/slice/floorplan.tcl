@@ -129,6 +129,12 @@ set_io_pin_constraint -region bottom:$pin_left-$pin_right -pin_names $south_pins
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 3 -min_distance_in_tracks \
   -write_pin_placement $out_dir/reports/pins.txt
 
+# SCAN FLOPS
+# Every flop of the slice goes on a chain (the plan, Test). The outline above was sized before the
+# swap, from the synthesized netlist.
+source flow/common/scan.tcl
+puts "SCAN [scan_swap_flops {} $out_dir/reports/scan_swap.txt] flops swapped"
+
 # RESULT
 report_design_area
 write_db $out_dir/2_floorplan.odb

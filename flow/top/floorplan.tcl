@@ -121,4 +121,12 @@ foreach {label value} [list \
 }
 close $report
 
+# SCAN FLOPS
+# Off the chains are the reset synchronizers, which test_mode bypasses, and the TAP's controller,
+# instruction register, MBIST request and falling-edge TDO flop, which the TAP simulation covers.
+source flow/common/scan.tcl
+set off_chain {u_core_reset_sync.* u_apb_reset_sync.* u_tap.state* u_tap.instruction* u_tap.ir_shift*
+  mbist_request* tap_tdo*}
+puts "SCAN [scan_swap_flops $off_chain $out_dir/reports/scan_swap.txt] flops swapped"
+
 write_db $out_dir/2_floorplan.odb

@@ -3,13 +3,16 @@ set_thread_count $::env(NUM_THREADS)
 source $kit_dir/liberty_suppressions.tcl
 
 set out_dir $::env(OUT_DIR)
-read_db $out_dir/4_gpl.odb
+read_db $out_dir/4_scan.odb
 
 # TIMING VIEWS AT SS
 foreach lib [concat [kit_libs SS] [list $kit_lib_dir/fakeram_256x64.lib $::env(SLICE_VIEW_DIR)/kcc_slice_SS.lib]] {
   read_liberty $lib
 }
 read_sdc $::env(TOP_SDC)
+# The flow leaves the shift enable free, so that its net is buffered and the scan paths get hold
+# repair. Sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
 source flow/top/rc.tcl
 set_dont_use [lsearch -all -inline -not $kit_dont_use DFFASRHQN*]
 estimate_parasitics -placement
@@ -22,7 +25,9 @@ foreach port {scan_en test_mode} {
 }
 
 # REPAIR AND LEGALIZE
-repair_design
+# Repeaters every 80 um at most. The top's nets cross up to 450 um, and the lower layers carry
+# 20 to 46 ohm/um.
+repair_design -max_wire_length 80
 detailed_placement
 repair_timing -setup -repair_tns 100
 detailed_placement

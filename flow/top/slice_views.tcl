@@ -20,16 +20,27 @@ read_sdc $::env(SLICE_SDC)
 rename set_driving_cell {}
 rename kit_set_driving_cell set_driving_cell
 
-# A slice database from before placement still gives the outline and pins, with wire-free arcs.
+# A routed slice is extracted. A placed one gets placement estimates, and one from before placement
+# still gives the outline and pins, with wire-free arcs.
 source $kit_dir/setRC.tcl
 set placed 1
+set routed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isPlaced]} {
     set placed 0
     break
   }
 }
-if {$placed} {
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+} elseif {$placed} {
   estimate_parasitics -placement
 }
 

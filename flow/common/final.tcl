@@ -1,0 +1,8 @@
+source flow/common/kit.tcl
+set out_dir $::env(OUT_DIR)
+read_db $out_dir/8_route.odb
+
+# DEF AND NETLIST
+# The DEF feeds the GDS merge. The netlist leaves out fill, decaps and taps, which have no logic.
+write_def $out_dir/9_final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out_dir/9_final.v

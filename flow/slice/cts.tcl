@@ -1,0 +1,54 @@
+source flow/common/corners.tcl
+source flow/common/clock.tcl
+set out_dir $::env(OUT_DIR)
+set reports $out_dir/reports
+set macro_lib $kit_lib_dir/fakeregfile_128x64.lib
+open_corners $out_dir/5_place.odb $::env(SLICE_SDC) [dict create SS $macro_lib FF $macro_lib]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use $kit_dont_use
+set_routing_layers -signal $::env(SLICE_SIGNAL_LAYERS) -clock $::env(SLICE_SIGNAL_LAYERS)
+
+# CLOCK TREE
+# The tree is estimated on M5 (19 ohm/um) rather than the platform's 51 ohm/um average, which
+# would oversize it. The register files come off the net first and go on the register tree after.
+set_wire_rc -clock -layer M5
+set detached [clock_detach_pins fakeregfile_128x64 {rclk wclk}]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+set handle [open $reports/cts_macros.txt w]
+puts $handle [join [clock_attach_pins $detached] \n]
+close $handle
+
+# SCAN ORDER BY CLOCK LEAF
+source flow/common/scan_order.tcl
+scan_restitch $out_dir/scan_chains.txt scan_order_points_strip $reports/scan_chains_cts.txt \
+  $out_dir/scan_chains_cts.txt
+detailed_placement
+
+# PORT BUDGETS ON THE BUILT TREE
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing $reports cts_before_repair
+
+# TIMING REPAIR
+# Hold gets 8 ps of margin, since a slice loses 4 to 6 ps of hold in flat timing at the top.
+# A repair that reaches its utilization cap stops there, and the stage goes on with what is left
+# for the routed repair and the record.
+repair_design -slew_margin 20 -cap_margin 20
+catch {repair_timing -setup -max_utilization 69} message
+puts $message
+catch {repair_timing -hold -hold_margin 8 -max_utilization 71} message
+puts $message
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing $reports cts
+report_clock_skew -digits 1 >> $reports/cts_slack.txt
+report_design_area >> $reports/cts_slack.txt
+write_db $out_dir/6_cts.odb
