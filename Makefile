@@ -190,7 +190,7 @@ $(SLICE_DIR)/count_D%/1_synth.v: FORCE
 # writes to a folder of its own, since a run empties its folder first. The top's early run reads
 # its synthesized netlist, with the slice views written from the slice that CI has just placed.
 CI_DIR := build/ci
-.PHONY: ci slice-ci ci-lock ci-function-top ci-function-slice ci-top-early
+.PHONY: ci slice-ci ci-lock ci-function-top ci-function-slice ci-top-early ci-netsim
 slice-ci: slice-place slice-check-floorplan test-check-floorplan slice-early
 ci-lock:
 	signoff lock
@@ -201,7 +201,11 @@ ci-function-slice:
 ci-top-early: slice-place
 	$(MAKE) --no-print-directory TOP_SLICE_ODB=$(SLICE_DIR)/5_place.odb top-slice-views top-synth
 	$(MAKE) --no-print-directory TOP_SLICE_ODB=$(SLICE_DIR)/5_place.odb top-early
-ci: ci-lock ci-function-top ci-function-slice slice-ci ci-top-early
+ci-netsim: slice-place
+	$(MAKE) --no-print-directory four-state test-four-state
+	$(MAKE) --no-print-directory NETSIM_SLICE_NETLIST=$(SLICE_DIR)/4_scan.v \
+	  NETSIM_SLICE_CHAINS=$(SLICE_DIR)/scan_chains.txt slice-scan-shift
+ci: ci-lock ci-function-top ci-function-slice slice-ci ci-top-early ci-netsim
 
 # TOP LEVEL
 include flow/top.mk
@@ -226,8 +230,17 @@ signoff-summary:
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	done; \
 	exit $$failed
+# The project's own checks run after both sign-off runs, each with its log, whatever the others gave.
+OWN_CHECKS := slice-scan-shift top-scan-shift four-state four-state-netlist slice-clock-report top-clock-report \
+  slice-physical-report top-physical-report flat-sta ir-instances
 signoff: signoff-slice signoff-top
-	$(MAKE) --no-print-directory signoff-summary
+	@mkdir -p build/own; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/own/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -1 build/own/$$check.log)"; \
+	done; \
+	$(MAKE) --no-print-directory signoff-summary; \
+	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
 
 # NETLIST SIMULATIONS
 # A flush of every scan chain, and a four-state reset run, on the final netlists by default.
@@ -252,3 +265,122 @@ four-state-netlist:
 	$(FOUR_STATE) --netlist $(NETSIM_TOP_NETLIST) --slice-netlist $(NETSIM_SLICE_NETLIST)
 test-four-state:
 	$(FOUR_STATE) --cases tests/cases
+
+# PHYSICAL REPORTS
+# The project's own reports beside sign-off: clock trees, utilization and the slice row, flat
+# timing across both levels, and IR drop for each slice instance. Each ends on a PASS or FAIL line.
+# They read what the flow and sign-off have written and never start a stage, and a missing input
+# fails the report.
+PHYS_DIR := build/physchecks
+PHYS_LOG_DIR := $(PHYS_DIR)/logs
+PHYS_SHOW := grep -v -e '^\[INFO' -e '^\[WARNING' -e '^Warning'
+
+# $(call run_cases,CASES,ENV,COMMAND) runs COMMAND once for each case, with ENV and then the
+# case's settings in the environment. A case passes when the command fails with the text that its
+# '# expect:' line gives on a FAIL or INCOMPLETE line.
+define run_cases
+mkdir -p $(PHYS_LOG_DIR); passed=0; failed=0; \
+for case in $(1); do \
+  expect=$$(sed -n 's/^# expect: //p' $$case); \
+  log=$(PHYS_LOG_DIR)/$$(basename $$case .env).log; \
+  if env $(2) $$(grep -v '^#' $$case) $(3) > $$log 2>&1; then \
+    echo "$$case: the check passed a bad input"; failed=$$((failed + 1)); \
+  elif grep -E 'FAIL|INCOMPLETE' $$log | grep -qF -- "$$expect"; then \
+    echo "$$case: caught ($$expect)"; passed=$$((passed + 1)); \
+  else \
+    echo "$$case: failed without the expected line, see $$log"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+# CLOCK TREES
+# One session for each corner, on a database with a built tree. CLOCK_SPEF_DIR, when set, holds
+# CORNER.spef files that replace the placement estimate.
+SLICE_CLOCK_ODB ?= $(SLICE_DIR)/8_route.odb
+TOP_CLOCK_ODB ?= $(TOP_DIR)/8_route.odb
+CLOCK_MODE ?= func
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_SPEF_DIR ?=
+SLICE_CLOCK_ENV = DATABASE=$(SLICE_CLOCK_ODB) SDC=constraints/kcc_slice.$(CLOCK_MODE).sdc
+TOP_CLOCK_ENV = DATABASE=$(TOP_CLOCK_ODB) SDC=constraints/kcc_top.$(CLOCK_MODE).sdc SLICE_VIEW_DIR=$(TOP_VIEW_DIR)
+
+# $(call clock_report,LEVEL,ENV)
+define clock_report
+mkdir -p $(PHYS_LOG_DIR); failed=0; \
+for corner in $(CLOCK_CORNERS); do \
+  log=$(PHYS_LOG_DIR)/clock_$(1)_$(CLOCK_MODE)_$$corner.log; \
+  spef=$(if $(CLOCK_SPEF_DIR),SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef); \
+  env $(2) CORNER=$$corner $$spef $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+  $(PHYS_SHOW) $$log || true; echo; \
+done; \
+[ $$failed -eq 0 ]
+endef
+
+.PHONY: slice-clock-report top-clock-report test-clock-report
+slice-clock-report:
+	@$(call clock_report,slice,$(SLICE_CLOCK_ENV))
+top-clock-report:
+	@$(call clock_report,top,$(TOP_CLOCK_ENV))
+test-clock-report:
+	@$(call run_cases,$(sort $(wildcard tests/cases/clock_slice_*.env)),$(SLICE_CLOCK_ENV) CORNER=SS,$(OPENROAD) scripts/clock_report.tcl)
+
+# UTILIZATION AND THE SLICE ROW
+# The slice may take 68% of its core once routed. The top's core is mostly the four slices and
+# the two RAMs, and its row must keep the grid's pitch and channel.
+SLICE_FINAL_ODB ?= $(SLICE_DIR)/8_route.odb
+TOP_FINAL_ODB ?= $(TOP_DIR)/8_route.odb
+SLICE_PHYSICAL_ENV = DATABASE=$(SLICE_FINAL_ODB) MAX_SLVT_PCT=35 UTILIZATION_MIN=50 UTILIZATION_MAX=68
+TOP_PHYSICAL_ENV = DATABASE=$(TOP_FINAL_ODB) MAX_SLVT_PCT=35 UTILIZATION_MIN=60 UTILIZATION_MAX=70 \
+  PITCH_UM=105.6 CHANNEL_UM=11.904
+
+.PHONY: slice-physical-report top-physical-report test-physical-report
+slice-physical-report:
+	@mkdir -p $(PHYS_LOG_DIR)
+	@status=0; env $(SLICE_PHYSICAL_ENV) $(OPENROAD) scripts/physical_report.tcl > $(PHYS_LOG_DIR)/physical_slice.log 2>&1 \
+	  || status=$$?; $(PHYS_SHOW) $(PHYS_LOG_DIR)/physical_slice.log || true; exit $$status
+top-physical-report:
+	@mkdir -p $(PHYS_LOG_DIR)
+	@status=0; env $(TOP_PHYSICAL_ENV) $(OPENROAD) scripts/physical_report.tcl > $(PHYS_LOG_DIR)/physical_top.log 2>&1 \
+	  || status=$$?; $(PHYS_SHOW) $(PHYS_LOG_DIR)/physical_top.log || true; exit $$status
+test-physical-report:
+	@$(call run_cases,$(sort $(wildcard tests/cases/physical_slice_*.env)),$(SLICE_PHYSICAL_ENV),$(OPENROAD) scripts/physical_report.tcl)
+	@$(call run_cases,$(sort $(wildcard tests/cases/physical_top_*.env)),$(TOP_PHYSICAL_ENV),$(OPENROAD) scripts/physical_report.tcl)
+
+# FLAT TIMING
+# Both levels' netlists and parasitics as the sign-off runs wrote them, one session for each mode
+# and corner.
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift mbist
+FLAT_ENV = TOP_NETLIST=$(SIGNOFF_DIR)/kcc_top/layout/final.v SLICE_NETLIST=$(SIGNOFF_DIR)/kcc_slice/layout/final.v \
+  OUT_DIR=$(PHYS_DIR)/flat
+flat_spef = TOP_SPEF=$(SIGNOFF_DIR)/kcc_top/parasitics/$(1).spef SLICE_SPEF=$(SIGNOFF_DIR)/kcc_slice/parasitics/$(1).spef
+
+.PHONY: flat-sta test-flat-sta
+flat-sta:
+	@mkdir -p $(PHYS_LOG_DIR); failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    log=$(PHYS_LOG_DIR)/flat_$${mode}_$$corner.log; \
+	    env $(FLAT_ENV) $(call flat_spef,$$corner) CORNER=$$corner MODE=$$mode \
+	      /usr/bin/time -f "flat $$mode $$corner: %e s, %M KB peak" sta -no_init -no_splash -exit scripts/flat_sta.tcl \
+	      > $$log 2>&1 || failed=1; \
+	    grep -v '^Warning' $$log | sed -n '/^flat timing/,$$p'; echo; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+test-flat-sta:
+	@$(call run_cases,$(sort $(wildcard tests/cases/flat_*.env)),$(FLAT_ENV) $(call flat_spef,SS) CORNER=SS MODE=func,sta -no_init -no_splash -exit scripts/flat_sta.tcl)
+
+# IR DROP FOR EACH SLICE INSTANCE
+# The top grid's share is 2.0% of the supply and the slice's 0.4%.
+IR_ENV = IR_DIR=$(SIGNOFF_DIR)/kcc_top/ir TOP_DEF=$(SIGNOFF_DIR)/kcc_top/layout/final.def \
+  SLICE_LEF=$(TOP_VIEW_DIR)/kcc_slice.lef TOP_REPORT=$(SIGNOFF_DIR)/kcc_top/report.json \
+  SLICE_REPORT=$(SIGNOFF_DIR)/kcc_slice/report.json TOP_SHARE_PCT=2.0 SLICE_SHARE_PCT=0.4
+
+.PHONY: ir-instances test-ir-instances
+ir-instances:
+	@env $(IR_ENV) python3 scripts/ir_instances.py
+test-ir-instances:
+	@$(call run_cases,$(sort $(wildcard tests/cases/ir_*.env)),$(IR_ENV),python3 scripts/ir_instances.py)

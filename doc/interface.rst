@@ -92,7 +92,8 @@ Top ports
      - out
      - 1
      - tck
-     - TAP output, changes on the falling edge
+     - TAP output, changes on the falling edge; 0 outside Shift-IR and
+       Shift-DR, since the block has no output enable for a shared TDO line
    * - ``test_mode``
      - in
      - 1
@@ -107,7 +108,8 @@ Top ports
      - in, out
      - 21
      - each chain's clock
-     - scan chains (specification, section *Test*)
+     - scan chains (specification, section *Test*); ``scan_out`` carries
+       the last flop of each chain and is undefined in functional mode
 
 Lanes
 ~~~~~

@@ -5,15 +5,19 @@ set reports $out_dir/reports
 read_db $out_dir/7_grt.odb
 
 # FILL
-# Decaps and fillers go in ahead of detailed routing, so that the router sees their M1.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decaps and fillers go in ahead of detailed routing, so that the router sees their M1. Each
+# threshold flavour has its own implant, so a gap takes fill of its neighbours' flavour.
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 
 # DETAILED ROUTE
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter 64 \
-  -output_drc $reports/drt_violations.rpt -verbose 1
+detailed_route -droute_end_iter 64 -output_drc $reports/drt_violations.rpt -verbose 1
 
 global_connect
 check_placement -verbose

@@ -1,5 +1,5 @@
 source flow/common/corners.tcl
-source flow/common/clock.tcl
+source flow/common/clock_tune.tcl
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
 set view_dir $::env(SLICE_VIEW_DIR)
@@ -24,6 +24,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 set handle [open $reports/cts_macros.txt w]
 puts $handle [join [clock_attach_pins $rams] \n]
+set_propagated_clock [all_clocks]
+puts $handle [join [clock_tune_macros fakeram_256x64 clk BUFx2_ASAP7_75t_L 15] \n]
 
 # SLICE BRANCH
 # One buffer beside the clock port drives one buffer beside each slice's clock pin.
