@@ -9,9 +9,12 @@ of the hardened partition `kcc_slice`.
 
 ![kcc_top after placement](runs/kcc_top_place.png)
 
-The design is **not signed off**. Both levels are placed on the designed
-floorplan; scan insertion, clock trees, routing and the full sign-off run are
-the next work, and every open item stands in `signoff/pending`.
+The design is **not signed off**. Scan, clock trees and global routing are
+done on the slice, whose detailed route did not converge; the top was routed
+on trial slice views (run record *First full pass*). No level has a GDS or a
+full sign-off run yet, RTL freeze is not declared, and every open item stands
+in `signoff/pending`. `make signoff` builds both levels to GDS and runs
+sign-off and the project's own checks.
 
 ## Targets
 
