@@ -16,11 +16,41 @@ module fakeram_256x64 (
   reg [1023:0] own_path;
   reg          stuck_bit0;
 
+  // A netlist may name the instance \u_u_health.u_table0.u_ram where the RTL has
+  // u_health.u_table0.u_ram, so paths are compared without backslashes, spaces and the u_ that
+  // begins each level.
+  function [1023:0] bare_path;
+    input [1023:0] path;
+    integer   index;
+    reg [7:0] character;
+    reg       level_start;
+    begin
+      bare_path   = 1024'd0;
+      level_start = 1'b1;
+      index       = 127;
+      while (index >= 0) begin
+        character = path[8*index +: 8];
+        if (level_start && index > 0 && character == "u" && path[8*index-8 +: 8] == "_") begin
+          index = index - 2;
+        end else begin
+          if (character == ".") begin
+            level_start = 1'b1;
+            bare_path   = {bare_path[1015:0], character};
+          end else if (character != 8'd0 && character != "\\" && character != " ") begin
+            level_start = 1'b0;
+            bare_path   = {bare_path[1015:0], character};
+          end
+          index = index - 1;
+        end
+      end
+    end
+  endfunction
+
   initial begin
     stuck_bit0 = 1'b0;
     $sformat(own_path, "%m");
     if ($value$plusargs("ram_fault=%s", fault_path)) begin
-      stuck_bit0 = (fault_path == own_path);
+      stuck_bit0 = (bare_path(fault_path) == bare_path(own_path));
     end
     if ($test$plusargs("ram_list")) begin
       $display("%m");
