@@ -133,13 +133,16 @@ $(SLICE_DIR)/8_route.odb: $(SLICE_DIR)/stamps/drt
 	$(call run_stage,$(SLICE_DIR),8_drt,env $(SLICE_ROUTE_ENV) $(OPENROAD) flow/common/drt.tcl)
 	tail -3 $(SLICE_DIR)/reports/drt_violations.rpt || true
 
-# Timing ECO on the routed slice, on its extracted parasitics: threshold-voltage swaps only.
+# Timing ECO on the routed slice, on its extracted parasitics: threshold-voltage swaps only. Setup
+# keeps 6 ps in hand, since flat timing at the top read a slice path 5.2 ps worse than the slice alone
+# (run record Third full pass).
+SLICE_ECO_ENV = $(SLICE_ROUTE_ENV) ECO_SETUP_MARGIN=6
 $(SLICE_DIR)/stamps/eco: $(SLICE_DIR)/8_route.odb FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(SLICE_SDC) flow/common/eco.tcl flow/common/corners.tcl flow/common/kit.tcl,$(SLICE_ROUTE_ENV))
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(SLICE_SDC) flow/common/eco.tcl flow/common/corners.tcl flow/common/kit.tcl,$(SLICE_ECO_ENV))
 $(SLICE_DIR)/8_eco.odb: $(SLICE_DIR)/stamps/eco
-	$(call run_stage,$(SLICE_DIR),8_eco_extract,env $(SLICE_ROUTE_ENV) ECO_PHASE=extract $(OPENROAD) flow/common/eco.tcl)
-	$(call run_stage,$(SLICE_DIR),8_eco_hold,env $(SLICE_ROUTE_ENV) ECO_PHASE=hold $(OPENROAD) flow/common/eco.tcl)
-	$(call run_stage,$(SLICE_DIR),8_eco_setup,env $(SLICE_ROUTE_ENV) ECO_PHASE=setup $(OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,$(SLICE_DIR),8_eco_extract,env $(SLICE_ECO_ENV) ECO_PHASE=extract $(OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,$(SLICE_DIR),8_eco_hold,env $(SLICE_ECO_ENV) ECO_PHASE=hold $(OPENROAD) flow/common/eco.tcl)
+	$(call run_stage,$(SLICE_DIR),8_eco_setup,env $(SLICE_ECO_ENV) ECO_PHASE=setup $(OPENROAD) flow/common/eco.tcl)
 	cat $(SLICE_DIR)/reports/eco_hold.txt $(SLICE_DIR)/reports/eco_setup.txt
 
 $(SLICE_DIR)/stamps/final: $(SLICE_DIR)/8_eco.odb FORCE

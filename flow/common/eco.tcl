@@ -92,6 +92,11 @@ proc eco_path_insts {path_end} {
   return [list $insts $launch]
 }
 
+proc eco_hold_room {inst room} {
+  set paths [find_timing_paths -path_delay min -from $inst -group_path_count 1]
+  return [expr {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] > $room}]
+}
+
 proc eco_worst {kind} {
   return [sta::format_time [sta::worst_slack_cmd $kind] 1]
 }
@@ -122,7 +127,7 @@ switch $phase {
     write_spef $spef
   }
   hold {
-    eco_open $out_dir/8_route.odb FF 1
+    eco_open $out_dir/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route.odb"}] FF 1
     set handle [open $reports/eco_hold.txt w]
     puts $handle [format "before: hold %s ps at FF" [eco_worst min]]
     set swaps 0
@@ -156,16 +161,28 @@ switch $phase {
   }
   setup {
     eco_open $out_dir/8_eco_hold.odb SS 1
+    set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
     set handle [open $reports/eco_setup.txt w]
-    puts $handle [format "before: setup %s ps at SS" [eco_worst max]]
+    puts $handle [format "before: setup %s ps at SS, margin %s ps" [eco_worst max] $margin]
     set swaps 0
     for {set round 0} {$round < 8} {incr round} {
       set done 0
-      foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
-        foreach inst [lindex [eco_path_insts $path] 0] {
+      # A later search frees the path ends of an earlier one, so the paths' cells are taken first.
+      set work {}
+      foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin] {
+        lappend work [eco_path_insts $path]
+      }
+      foreach item $work {
+        lassign $item cells launch
+        foreach inst $cells {
           if {[eco_swap $inst faster]} {
             incr done
           }
+        }
+        # The launching register goes faster too where its own hold paths leave room at SS. One
+        # register of the slice launched its 40 worst misses.
+        if {$launch ne "" && [eco_hold_room $launch 30.0] && [eco_swap $launch faster]} {
+          incr done
         }
       }
       incr swaps $done

@@ -23,6 +23,15 @@ set grid_m6_spacing 0.096
 set grid_m6_pitch 5.400             ;# 20 rows
 set grid_m6_offset 1.350
 
+# Sign-off's power run gives each register file 6.8 mW, three quarters of the slice, where the sum
+# above took 1.8 mW. With only the core straps over them, two M5 pairs and six M6 pairs took each
+# macro's current, and the slice dropped 1.03% (run record Third full pass). Over the macros the grid
+# has an M5 pair every seven tracks and an M6 pair every ten rows.
+set grid_macro_m5_pitch 1.344       ;# 7 x 0.192
+set grid_macro_m5_offset 0.576
+set grid_macro_m6_pitch 2.700       ;# 10 rows
+set grid_macro_m6_offset 0.675
+
 # The slice's M7 straps carry its supply pins. Slices are placed 105.6 um apart, ten M7 pitches, so the
 # straps of every copy line up with the top's own M7 pitch.
 set grid_m7_width 0.544

@@ -6,6 +6,10 @@ open_corners $out_dir/6_cts.odb $::env(STAGE_SDC) \
   [dict create SS $::env(MACRO_LIBS_SS) FF $::env(MACRO_LIBS_FF)]
 source $::env(RC_SCRIPT)
 unset_case_analysis [get_ports $::env(FREE_TEST_PORTS)]
+# Nets held by case analysis in the mode's SDC get no repair, though sign-off checks their slew.
+foreach net [expr {[info exists ::env(FREE_CASE_NETS)] ? $::env(FREE_CASE_NETS) : ""}] {
+  unset_case_analysis [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+}
 set_propagated_clock [all_clocks]
 set_dont_use [lsearch -all -inline -not $kit_dont_use $::env(USE_CELLS)]
 
@@ -30,6 +34,10 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 estimate_parasitics -global_routing
 repair_timing -setup -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin 8 -max_utilization $::env(MAX_UTILIZATION)
+# Setup repair takes out and resizes buffers, which left long wires over the slew limit on the
+# test-mode and BIST nets of the top (run record Third full pass).
+estimate_parasitics -global_routing
+repair_design -max_wire_length 80 -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

@@ -240,7 +240,8 @@ proc scan_input_net {bterm} {
 }
 
 # Makes the scan_out port carry net: through the buffer that buffer_ports put in front of the
-# port, or straight, in place of the tie cell that the RTL's constant left.
+# port, or through a new one in place of the tie cell that the RTL's constant left.
+set scan_port_buffer BUFx4_ASAP7_75t_R
 proc scan_drive_output {bterm net} {
   set block [ord::get_db_block]
   set old [$bterm getNet]
@@ -260,9 +261,26 @@ proc scan_drive_output {bterm net} {
       }
     }
   } else {
+    # The chain's last flop also feeds logic, so the port gets a buffer of its own. The tie net can
+    # serve several ports, so the port moves to a net of its own.
     set tie_net $old
+    set port_name [$bterm getName]
+    if {[$block findNet $port_name] ne "NULL"} {
+      set port_name "[string map {\[ _ \] {}} $port_name]_port"
+    }
+    set port_net [odb::dbNet_create $block $port_name]
     $bterm disconnect
-    $bterm connect $net
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] \
+      "[string map {\[ _ \] {}} [$bterm getName]]_buffer"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin [lindex [$bterm getBPins] 0]
+    set core [$block getCoreArea]
+    set x [expr {min(max([[$pin getBBox] xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([[$pin getBBox] yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
   # The tie cell and its net go once nothing else reads them.
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {

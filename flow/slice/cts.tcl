@@ -14,9 +14,11 @@ set_routing_layers -signal $::env(SLICE_SIGNAL_LAYERS) -clock $::env(SLICE_SIGNA
 # would oversize it. The register files come off the net first and go on the register tree after.
 set_wire_rc -clock -layer M5
 set detached [clock_detach_pins fakeregfile_128x64 {rclk wclk}]
+# Leaf clusters are kept to 20 um across. The builder's own choice of 50 um left leaf wires of up to
+# 30 fF on the clock gates' branches, and 199 clock pins over 60 ps of slew (run record Third full pass).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets
 set handle [open $reports/cts_macros.txt w]
 puts $handle [join [clock_attach_pins $detached] \n]
 # On the tree alone the register files came 413 to 601 ps against a register median of 416 ps at

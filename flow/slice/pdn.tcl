@@ -26,10 +26,17 @@ add_pdn_connect -grid slice -layers {M5 M6}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $grid_m6_m7_cut_pitch
 
 # REGISTER FILES
-# Their VDD and VSS are M4 bars across the whole macro, picked up by the M5 straps that cross it.
+# Their VDD and VSS are M4 bars across the whole macro. The macro grid's own M5 and M6 pairs pick
+# them up and carry them to the M7 straps that cross each macro.
 define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {2 2 2 2}
+add_pdn_stripe -grid register_files -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \
+  -pitch $grid_macro_m5_pitch -offset $grid_macro_m5_offset
+add_pdn_stripe -grid register_files -layer M6 -width $grid_m6_width -spacing $grid_m6_spacing \
+  -pitch $grid_macro_m6_pitch -offset $grid_macro_m6_offset
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch $grid_m6_m7_cut_pitch
 
 pdngen
 
