@@ -123,7 +123,7 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/cts
 
 TOP_RAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 TOP_ROUTE_ENV = $(TOP_ENV) STAGE_SDC=$(TOP_SDC) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-  GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) MAX_UTILIZATION=100 FREE_TEST_PORTS="scan_en test_mode" USE_CELLS="DFFASRHQN*" \
+  GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) MAX_UTILIZATION=100 FREE_TEST_PORTS="scan_en test_mode" FREE_CASE_NETS=bist_active USE_CELLS="DFFASRHQN*" \
   MACRO_LIBS_SS="$(TOP_RAM_LIB) $(TOP_VIEW_DIR)/kcc_slice_SS.lib" MACRO_LIBS_FF="$(TOP_RAM_LIB) $(TOP_VIEW_DIR)/kcc_slice_FF.lib" \
   RC_SCRIPT=flow/top/rc.tcl
 $(TOP_DIR)/stamps/grt: $(TOP_DIR)/6_cts.odb $(TOP_SLICE_LIBS) FORCE
@@ -138,13 +138,27 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/stamps/drt
 	$(call run_stage,$(TOP_DIR),8_drt,env $(TOP_ROUTE_ENV) $(OPENROAD) flow/common/drt.tcl)
 	tail -3 $(TOP_DIR)/reports/drt_violations.rpt || true
 
+# The trunk's branches are tuned to the extracted parasitics first (flow/top/trunk_tune.tcl).
 $(TOP_DIR)/stamps/eco: $(TOP_DIR)/8_route.odb $(TOP_SLICE_LIBS) FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) flow/common/eco.tcl flow/common/corners.tcl flow/top/rc.tcl,$(TOP_ROUTE_ENV))
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_VIEW_DIR)/kcc_slice_SS.latency flow/common/eco.tcl \
+	  flow/common/corners.tcl flow/common/names.tcl flow/top/rc.tcl flow/top/trunk_tune.tcl flow/top/clock_trunk.tcl,$(TOP_ROUTE_ENV))
 $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/stamps/eco
 	$(call run_stage,$(TOP_DIR),8_eco_extract,env $(TOP_ROUTE_ENV) ECO_PHASE=extract $(OPENROAD) flow/common/eco.tcl)
-	$(call run_stage,$(TOP_DIR),8_eco_hold,env $(TOP_ROUTE_ENV) ECO_PHASE=hold $(OPENROAD) flow/common/eco.tcl)
+	rm -f $(TOP_DIR)/8_eco_trunk.odb $(TOP_DIR)/reports/trunk_state.txt $(TOP_DIR)/reports/eco_trunk.txt
+	for round in 1 2 3 4; do \
+	  rm -f $(TOP_DIR)/reports/trunk_SS.txt $(TOP_DIR)/reports/trunk_FF.txt; \
+	  for corner in SS FF; do \
+	    env $(TOP_ROUTE_ENV) TUNE_PHASE=measure TUNE_CORNER=$$corner $(OPENROAD) flow/top/trunk_tune.tcl \
+	      > $(TOP_DIR)/logs/8_eco_trunk_$$round$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	  grep -q . $(TOP_DIR)/reports/trunk_SS.txt && grep -q . $(TOP_DIR)/reports/trunk_FF.txt || exit 1; \
+	  env $(TOP_ROUTE_ENV) TUNE_PHASE=apply TUNE_ROUND=$$round $(OPENROAD) flow/top/trunk_tune.tcl > $(TOP_DIR)/logs/8_eco_trunk_$$round.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/8_eco_trunk_$$round.log; exit 1; }; \
+	done
+	$(call run_stage,$(TOP_DIR),8_eco_hold,env $(TOP_ROUTE_ENV) ECO_INPUT=8_eco_trunk.odb ECO_PHASE=hold $(OPENROAD) flow/common/eco.tcl)
 	$(call run_stage,$(TOP_DIR),8_eco_setup,env $(TOP_ROUTE_ENV) ECO_PHASE=setup $(OPENROAD) flow/common/eco.tcl)
-	cat $(TOP_DIR)/reports/eco_hold.txt $(TOP_DIR)/reports/eco_setup.txt
+	cat $(TOP_DIR)/reports/eco_trunk.txt $(TOP_DIR)/reports/eco_hold.txt $(TOP_DIR)/reports/eco_setup.txt
 
 $(TOP_DIR)/stamps/final: $(TOP_DIR)/8_eco.odb FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/common/final.tcl flow/common/names.tcl flow/common/kit.tcl,)

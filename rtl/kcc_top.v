@@ -150,7 +150,10 @@ module kcc_top (
   // pending connection command have reached them, and close before their drained flags count.
   wire sweeps_done  = health_init_done & (&slice_init_done);
   wire open_next    = sweeps_done & ~mbist_hold;
-  wire lanes_handed = (&ingress_idle) & conn_idle;
+  // The ingress flags meet apart from conn_idle. Merged with it in one gate by the north strip, the
+  // APB side crossed the die twice on its way to quiet and slice_open.
+  (* keep *) wire ingress_all_idle = &ingress_idle;
+  wire lanes_handed = ingress_all_idle & conn_idle;
 
   reg ingress_open;
   reg slice_open;

@@ -8,6 +8,7 @@ open_corners $out_dir/5_place.odb $::env(TOP_SDC) \
   [dict create SS [list $ram_lib $view_dir/kcc_slice_SS.lib] FF [list $ram_lib $view_dir/kcc_slice_FF.lib]]
 source flow/top/rc.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins -of_objects [get_nets bist_active] -filter "direction == output"]
 set_dont_use [lsearch -all -inline -not $kit_dont_use DFFASRHQN*]
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_SIGNAL_LAYERS)
 set block [ord::get_db_block]
@@ -18,7 +19,10 @@ set db [ord::get_db]
 # registers' regions hang on the project's own trunk (clock_trunk.tcl), and the tree builder builds
 # only the regions' trees below their taps and the clock gates' trees below those.
 source flow/top/clock_trunk.tcl
-set_wire_rc -clock -layer M5
+# The trunk is routed on M6 across and on M7 up. Estimated on M5, the regions behind its longest runs
+# were clocked up to 90 ps before their target on the routed top (run record Third full pass).
+set_wire_rc -clock -h_resistance $rc_resistance(M6) -h_capacitance $rc_capacitance(M6) \
+  -v_resistance $rc_resistance(M7) -v_capacitance $rc_capacitance(M7)
 set rams [clock_detach_pins fakeram_256x64 clk]
 set slices [clock_detach_pins kcc_slice core_clk]
 set trunk [trunk_build core_clk $slices BUFx12_ASAP7_75t_L 100.0]
@@ -39,9 +43,24 @@ foreach inst [$block getInsts] {
 foreach clock {apb_clk tck} {
   lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
 }
+# The tree builder clones a tap or a clock gate whose sinks lie far apart, and a clone's net is not
+# in the list, so it gets no tree: 34 registers behind a cloned gate had 487 ps of clock slew at
+# global route. Fixed drivers are not cloned, so every listed net's driver is held while the trees
+# are built.
+set held {}
+foreach net_name $tree_nets {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+    [$driver getInst] setPlacementStatus FIRM
+    lappend held [$driver getInst]
+  }
+}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 set_propagated_clock [all_clocks]
 set handle [open $reports/cts_macros.txt w]
 set slice_latency [string trim [read [set latency_file [open $view_dir/kcc_slice_SS.latency]]]]
@@ -72,6 +91,7 @@ set trunk_kept [trunk_freeze $trunk core_clk]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins -of_objects [get_nets bist_active] -filter "direction == output"]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing $reports cts_before_repair

@@ -5,6 +5,7 @@
 #   slice 1              ev1_valid, ev1_data[0:127], ev1_ready, wu1_valid, wu1_data[0:63], wu1_ready
 #   slice 2              ev2_valid, ev2_data[0:127], ev2_ready, wu2_valid, wu2_data[0:63], wu2_ready
 #   slice 3              ev3_valid, ev3_data[0:127], ev3_ready, wu3_valid, wu3_data[0:63], wu3_ready
+#   middle channel       scan_out[17], scan_in[18] (between slices 1 and 2)
 #
 # WEST EDGE (M4), SOUTH TO NORTH, ENDING 4 UM BELOW THE RAM COLUMN
 #   TAP group            tap_tdo, tap_tdi, tap_tms, tck
@@ -12,7 +13,8 @@
 #                        apb_pwrite, apb_penable, apb_psel, apb_clk
 #
 # SOUTH EDGE (M5), WEST TO EAST
-#   west column          trst_n, apb_rst_n, scan_in[16:20], scan_out[16:20]
+#   west column          trst_n, apb_rst_n, scan_in[16:17], scan_in[19:20], scan_out[16],
+#                        scan_out[18:20]
 #   slice s              scan_in[4s:4s+3] in the west third, scan_out[4s:4s+3] in the east third,
 #                        below the slice's own scan pins
 #   middle channel       core_rst_n, test_mode, scan_en, core_clk (between slices 1 and 2)
@@ -75,6 +77,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
     wu${lane}_valid wu${lane}_data\[0:63\] wu${lane}_ready] \
     M5 north $west [expr {$west + $slice_width}]
 }
+# The Hilbert order of the top's chains passes from chain 17 to chain 18 in the north strip over
+# slice 2. From the west column, those two ports missed setup at global route by up to 72 ps.
+set middle [expr {$slice_x0 + 2 * $slice_pitch - $channel}]
+place_pin_row {scan_out[17] scan_in[18]} M5 north $middle [expr {$middle + $channel}]
 
 # WEST EDGE
 # The APB and TAP groups stand close together just below the RAM column, about a micron a pin, so that
@@ -91,7 +97,8 @@ place_pin_row $apb_specs M4 west $apb_low $apb_high
 place_pin_row $tap_specs M4 west $tap_low $tap_high
 
 # SOUTH EDGE
-place_pin_row {trst_n apb_rst_n scan_in[16:20] scan_out[16:20]} M5 south $column_west $column_east
+place_pin_row {trst_n apb_rst_n scan_in[16:17] scan_in[19:20] scan_out[16] scan_out[18:20]} M5 south \
+  $column_west $column_east
 for {set lane 0} {$lane < 4} {incr lane} {
   set west [expr {$slice_x0 + $lane * $slice_pitch}]
   set low [expr {4 * $lane}]
@@ -101,5 +108,4 @@ for {set lane 0} {$lane < 4} {incr lane} {
   place_pin_row [list scan_out\[$low:$high\]] M5 south \
     [expr {$west + 0.70 * $slice_width}] [expr {$west + 0.85 * $slice_width}]
 }
-set middle [expr {$slice_x0 + 2 * $slice_pitch - $channel}]
 place_pin_row {core_rst_n test_mode scan_en core_clk} M5 south $middle [expr {$middle + $channel}]

@@ -10,10 +10,12 @@ foreach lib [concat [kit_libs SS] [list $kit_lib_dir/fakeram_256x64.lib $::env(S
   read_liberty $lib
 }
 read_sdc $::env(TOP_SDC)
-# The flow leaves the shift enable and the test mode free, so that their nets are buffered and the
-# scan paths get hold repair. Sign-off holds them by case analysis in each mode. Held, the test
-# mode's net kept a slew of 846 ps at the reset bypass muxes through the clock-tree stage.
+# The flow leaves the shift enable, the test mode and the BIST select free, so that their nets are
+# buffered and the scan paths get hold repair. Sign-off holds them by case analysis in each mode.
+# Held, the test mode's net kept a slew of 846 ps at the reset bypass muxes through the clock-tree
+# stage, and bist_active 564 ps at sign-off (run record Third full pass).
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins -of_objects [get_nets bist_active] -filter "direction == output"]
 source flow/top/rc.tcl
 set_dont_use [lsearch -all -inline -not $kit_dont_use DFFASRHQN*]
 estimate_parasitics -placement
