@@ -254,12 +254,15 @@ signoff-summary:
 	done; \
 	exit $$failed
 # The project's own checks run after both sign-off runs, each with its log, whatever the others gave.
+# The clock reports time the routed levels on sign-off's extraction.
 OWN_CHECKS := slice-scan-shift top-scan-shift four-state four-state-netlist slice-clock-report top-clock-report \
   slice-physical-report top-physical-report flat-sta ir-instances
 signoff: signoff-slice signoff-top
 	@mkdir -p build/own; failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > build/own/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  spef=$$(case $$check in slice-clock-report) echo $(SIGNOFF_DIR)/kcc_slice/parasitics;; \
+	    top-clock-report) echo $(SIGNOFF_DIR)/kcc_top/parasitics;; esac); \
+	  $(MAKE) --no-print-directory $$check CLOCK_SPEF_DIR=$$spef > build/own/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 build/own/$$check.log)"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-summary; \

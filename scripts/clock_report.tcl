@@ -54,7 +54,10 @@ foreach lib $libs {
 # PARASITICS
 source $kit_dir/setRC.tcl
 if {$spef ne ""} {
+  # Sign-off writes its SPEF with | between levels, since the slice's flat names hold slashes.
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef $spef
+  sta::set_path_divider /
   set parasitics "SPEF [file tail $spef]"
 } else {
   estimate_parasitics -placement
