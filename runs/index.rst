@@ -207,6 +207,69 @@ and DRC counts from detailed route.
      - 0
      - 0
      -
+   * - *Fourth full pass*
+     - slice, macro grid
+     - clock tree
+     - -49.6
+     - -10,929.7
+     - -34.3
+     -
+     -
+     -
+   * - *Fourth full pass*
+     - slice, macro grid
+     - global route
+     - -45.8
+     - -6,896.7
+     - -10.3
+     - 0
+     -
+     -
+   * - *Fourth full pass*
+     - slice, macro grid
+     - sign-off (after ECO)
+     - -4.3
+     - -13.2
+     - -2.8
+     - 0
+     - 0
+     -
+   * - *Fourth full pass*
+     - top, new slice views
+     - placement
+     - 0.9
+     - 0
+     - 27.1
+     -
+     -
+     -
+   * - *Fourth full pass*
+     - top, new slice views
+     - clock tree
+     - -0.2
+     - -0.2
+     - 7.9
+     -
+     -
+     -
+   * - *Fourth full pass*
+     - top, new slice views
+     - global route
+     - -20.7
+     - -22.0
+     - 8.0
+     - 0
+     -
+     -
+   * - *Fourth full pass*
+     - top, new slice views
+     - sign-off (after ECO)
+     - 22.0
+     - 0
+     - -1.9
+     - 0
+     - 0
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.

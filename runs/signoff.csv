@@ -1,30 +1,30 @@
 name,figure,value
 kcc_slice,bench_events_per_cycle,4
 kcc_slice,bench_latency_cycles,15
-kcc_slice,cell_area_um2,13154.2
+kcc_slice,cell_area_um2,13036.1
 kcc_slice,core_area_um2,28129.5
 kcc_slice,die_area_um2,28181.9
 kcc_slice,excepted_endpoints,0
 kcc_slice,exceptions,6
-kcc_slice,hold_slack_ns,0.000867
+kcc_slice,hold_slack_ns,-0.002827
 kcc_slice,period_ns,1.111
-kcc_slice,power_mw,88.917
-kcc_slice,setup_slack_ns,0.000225
+kcc_slice,power_mw,88.1195
+kcc_slice,setup_slack_ns,-0.004285
 kcc_slice,synth_cells,78728
 kcc_slice,timed_endpoints,67827
-kcc_slice,wire_length_um,652914
+kcc_slice,wire_length_um,658009
 kcc_top,bench_events_per_cycle,4
 kcc_top,bench_latency_cycles,15
-kcc_top,cell_area_um2,2427.63
+kcc_top,cell_area_um2,2417.55
 kcc_top,core_area_um2,179261
 kcc_top,die_area_um2,181140
 kcc_top,excepted_endpoints,1848
 kcc_top,exceptions,40
-kcc_top,hold_slack_ns,-0.020343
+kcc_top,hold_slack_ns,-0.001872
 kcc_top,max_delays_ns,6
 kcc_top,period_ns,1.111
-kcc_top,power_mw,371.096
-kcc_top,setup_slack_ns,0.028916
-kcc_top,synth_cells,10130
+kcc_top,power_mw,367.962
+kcc_top,setup_slack_ns,0.022047
+kcc_top,synth_cells,10131
 kcc_top,timed_endpoints,22048
-kcc_top,wire_length_um,250124
+kcc_top,wire_length_um,245038

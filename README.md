@@ -9,16 +9,16 @@ of the hardened partition `kcc_slice`.
 
 ![kcc_top after detailed route](runs/kcc_top_route.png)
 
-The design is **not signed off**. The slice is routed to 0 violations,
-closed in slack by a threshold-voltage ECO on its routed database, and
-streamed to GDS; its sign-off run fails on clocks, electrical, IR and
-gate-level simulation. The top has a clock trunk of the project's own and is
-routed to 0 violations and streamed to GDS on the ECO'd slice's views; its
-sign-off run passes DRC, LVS, clocks and IR and fails on hold at FF
-(-20.3 ps), slews, gate-level simulation and the slice's verdict (run record
-*Third full pass*). RTL freeze is not declared, and every open item stands
-in `signoff/pending`. `make signoff` builds both levels to GDS and runs
-sign-off and the project's own checks.
+The design is **not signed off**. Both levels are routed to 0 violations,
+closed by threshold-voltage ECOs on their routed databases, and streamed to
+GDS (run record *Fourth full pass*). The slice's sign-off run passes 24
+checks, electrical, gate-level simulation, DRC and LVS among them, and fails
+on slack (setup -4.3 ps, hold -2.8 ps), IR (0.416% against its 0.4% share)
+and clock-pin slew. The top's sign-off run fails on hold (-1.9 ps on two scan
+inputs), clock-pin slew on four tck pins, and the slice's verdict. RTL freeze
+is not declared, and every open item stands in `signoff/pending`. `make
+signoff` builds both levels to GDS and runs sign-off and the project's own
+checks.
 
 ![kcc_slice after detailed route](runs/kcc_slice_route.png)
 
@@ -26,17 +26,17 @@ sign-off and the project's own checks.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | core_clk 900 MHz at SS, 0.63 V, 100 C | slice at sign-off after its ECO: setup +0.2 ps (SS), hold +0.9 ps (FF); routed top at sign-off: setup +28.9 ps (SS), hold -20.3 ps (FF) | run record *Third full pass* |
+| clock | core_clk 900 MHz at SS, 0.63 V, 100 C | slice at sign-off after its ECO: setup -4.3 ps (SS), hold -2.8 ps (FF); routed top at sign-off: setup +22.0 ps (SS), hold -1.9 ps (FF) | run record *Fourth full pass* |
 | throughput | 4.0 events per cycle | 4.000 | bench run `workload` |
 | latency | at most 18 cycles | 15 | bench run `workload` |
 | slice size | about 26,000 cells | 78,728 at `FWD_DEPTH` 8, 3 times the estimate | run record *Floorplan at the real slice size* |
-| top size | about 15,000 own cells | 10,130 synthesized, 15,958 placed with taps, tree and repair | top sign-off, run record *Third full pass* |
-| slice utilization | 54% | 52.5% placed, 57.1% routed (45% floorplan target) | floorplan check, physical report, run record *Second full pass* |
+| top size | about 15,000 own cells | 10,131 synthesized, 15,730 placed with taps, tree and repair | physical report, run record *Fourth full pass* |
+| slice utilization | 54% | 52.5% placed (45% floorplan target), 56.7% routed | floorplan check, physical report, run records *Second full pass* and *Fourth full pass* |
 | channels | at most 12 um | 11.904 um | run record *Floorplan at the real slice size* |
 | outline | 3:2, long side north | 521.280 x 347.490 um (1.5001) | run record *Second full pass* |
-| SLVT share | at most 35% of cells | 18.2% in the ECO'd slice; 2.6% of the top's cells | physical report, ECO stage, run record *Third full pass* |
-| static IR | 3% per rail at 1.25 x peak, per slice instance | top at sign-off: 0.761% (5.3 mV) from its bumps; the slice alone 1.03% against its 0.4% share | run record *Third full pass* |
-| routing, DRC, LVS, scan, sign-off | every level signs off | both levels routed to 0 violations, DRC and LVS pass at both; scan flush passes on all 21 top chains through the routed slices; sign-off FAIL at both levels | run record *Third full pass* |
+| SLVT share | at most 35% of cells | 19.7% in the ECO'd slice; 3.2% of the top's cells | physical report, ECO stage, run record *Fourth full pass* |
+| static IR | 3% per rail at 1.25 x peak, per slice instance | top at sign-off: 0.76% (5.3 mV) from its bumps; the slice alone 0.416% against its 0.4% share | run record *Fourth full pass* |
+| routing, DRC, LVS, scan, sign-off | every level signs off | both levels routed to 0 violations, DRC and LVS pass at both; scan flush passes on all 21 top chains through the routed slices; sign-off FAIL at both levels | run record *Fourth full pass* |
 
 ## Building and testing
 
