@@ -30,11 +30,11 @@ Slice
 
 Changes, each from a report of the third pass:
 
-- Grid over the register files. Sign-off's power run gives each register file 6.8 mW (the plan
-  estimated 1.8), three quarters of the slice's 88 mW, and the slice dropped 1.03% at the
-  macros, each fed through two M5 pairs and twelve V5 crossings. The macro grid now has an M5
-  pair every 1.344 um and an M6 pair every 2.7 um over each macro, joined to the M7 straps that
-  cross it.
+- Grid over the register files. Sign-off's power run gives each register file 6.8 mW (the
+  specification's estimate in its section Power is 1.8), three quarters of the slice's 88 mW,
+  and the slice dropped 1.03% at the macros, each fed through two M5 pairs and twelve V5
+  crossings. The macro grid now has an M5 pair every 1.344 um and an M6 pair every 2.7 um over
+  each macro, joined to the M7 straps that cross it.
 - Scan outputs. scan_out[0] to [3] came from the chains' last flops, which also feed logic, and
   failed port_buffers. The scan stage now puts a BUFx4 in place of the tie cell, on a net of
   its own (the four ports had shared one tie net).
