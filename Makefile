@@ -111,7 +111,7 @@ $(SLICE_DIR)/5_place.odb: $(SLICE_DIR)/stamps/place
 	$(call run_stage,$(SLICE_DIR),5_place,env $(SLICE_ENV) $(OPENROAD) flow/slice/place.tcl)
 
 $(SLICE_DIR)/stamps/cts: $(SLICE_DIR)/5_place.odb FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(SLICE_SDC) $(SLICE_DIR)/scan_chains.txt flow/slice/cts.tcl flow/common/clock.tcl flow/common/clock_tune.tcl \
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(SLICE_SDC) $(SLICE_DIR)/scan_chains.txt flow/slice/cts.tcl flow/common/clock.tcl flow/common/clock_tune.tcl flow/common/clock_leaves.tcl \
 	  flow/common/scan.tcl flow/common/scan_order.tcl flow/common/corners.tcl flow/common/kit.tcl,$(PLACE_SETTINGS))
 $(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/stamps/cts
 	$(call run_stage,$(SLICE_DIR),6_cts,env $(SLICE_ENV) $(OPENROAD) flow/slice/cts.tcl)

@@ -45,7 +45,7 @@ top-place: $(TOP_DIR)/5_place.odb
 top-cts: $(TOP_DIR)/6_cts.odb
 top-grt: $(TOP_DIR)/7_grt.odb
 top-drt: $(TOP_DIR)/8_route.odb
-top-eco: $(TOP_DIR)/8_eco.odb
+top-eco: $(TOP_DIR)/8_eco_route.odb
 top-final: $(TOP_DIR)/9_final.v
 top-gds: $(TOP_DIR)/9_final.gds
 top-ir-place: $(TOP_DIR)/reports/ir_5_place.txt
@@ -115,7 +115,7 @@ $(TOP_DIR)/reports/ir_5_place.txt: $(TOP_DIR)/stamps/ir_5_place
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/5_place.odb $(TOP_SLICE_LIBS) FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_DIR)/scan_chains.txt flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/rc.tcl \
-	  flow/common/clock.tcl flow/common/clock_tune.tcl flow/common/scan.tcl flow/common/scan_order.tcl \
+	  flow/common/clock.tcl flow/common/clock_tune.tcl flow/common/clock_leaves.tcl flow/common/scan.tcl flow/common/scan_order.tcl \
 	  flow/common/corners.tcl,$(TOP_ENV))
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/cts
 	$(call run_stage,$(TOP_DIR),6_cts,env $(TOP_ENV) $(OPENROAD) flow/top/cts.tcl)
@@ -160,17 +160,26 @@ $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/stamps/eco
 	$(call run_stage,$(TOP_DIR),8_eco_setup,env $(TOP_ROUTE_ENV) ECO_PHASE=setup $(OPENROAD) flow/common/eco.tcl)
 	cat $(TOP_DIR)/reports/eco_trunk.txt $(TOP_DIR)/reports/eco_hold.txt $(TOP_DIR)/reports/eco_setup.txt
 
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/8_eco.odb FORCE
+# Hold misses that no swap could mend get a buffer each, and only their nets are routed again.
+TOP_ECO_ROUTE_ENV = $(TOP_ROUTE_ENV) ECO_ROUTE_INPUT=8_eco.odb ECO_ROUTE_OUTPUT=8_eco_route.odb
+$(TOP_DIR)/stamps/eco_route: $(TOP_DIR)/8_eco.odb $(TOP_SLICE_LIBS) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_DIR)/8_route.spef $(TOP_SDC) flow/common/eco_route.tcl \
+	  flow/common/names.tcl flow/common/kit.tcl flow/top/rc.tcl,$(TOP_ECO_ROUTE_ENV))
+$(TOP_DIR)/8_eco_route.odb: $(TOP_DIR)/stamps/eco_route
+	$(call run_stage,$(TOP_DIR),8_eco_route,env $(TOP_ECO_ROUTE_ENV) $(OPENROAD) flow/common/eco_route.tcl)
+	cat $(TOP_DIR)/reports/eco_route.txt; tail -3 $(TOP_DIR)/reports/eco_route_violations.rpt || true
+
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/8_eco_route.odb FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/common/final.tcl flow/common/names.tcl flow/common/kit.tcl,)
 $(TOP_DIR)/9_final.v: $(TOP_DIR)/stamps/final
-	$(call run_stage,$(TOP_DIR),9_final,env OUT_DIR=$(TOP_DIR) FINAL_INPUT=8_eco.odb $(OPENROAD) flow/common/final.tcl)
+	$(call run_stage,$(TOP_DIR),9_final,env OUT_DIR=$(TOP_DIR) FINAL_INPUT=8_eco_route.odb $(OPENROAD) flow/common/final.tcl)
 	grep '^FINAL' $(TOP_DIR)/logs/9_final.log
 $(TOP_DIR)/9_final.def $(TOP_DIR)/9_final.odb: $(TOP_DIR)/9_final.v
 
 # A picture of the routed top for the run records.
 .PHONY: top-picture
 top-picture: $(TOP_DIR)/reports/route.png
-$(TOP_DIR)/reports/route.png: $(TOP_DIR)/8_eco.odb flow/common/picture.tcl
+$(TOP_DIR)/reports/route.png: $(TOP_DIR)/8_eco_route.odb flow/common/picture.tcl
 	$(call run_stage,$(TOP_DIR),picture,env PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(OPENROAD) flow/common/picture.tcl)
 
 # The slice's GDS goes in with the cells', so that the top's stream holds the whole chip.

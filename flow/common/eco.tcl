@@ -97,6 +97,47 @@ proc eco_hold_room {inst room} {
   return [expr {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] > $room}]
 }
 
+# The clock buffer that drives an endpoint register's clock pin, as the timer's instance, or "".
+proc eco_clock_leaf {register} {
+  set clock_pin [sta::find_pin "[get_full_name $register]/CLK"]
+  if {$clock_pin eq ""} {
+    return ""
+  }
+  set net [sta::sta_to_db_net [$clock_pin net]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [sta::find_instance [[$driver getInst] getName]]
+}
+
+# A later clock at a leaf's registers costs the paths into them hold and the paths out of them
+# setup: both must keep room (ps) at SS. An earlier clock costs the paths out of them hold and the
+# paths into them setup (early 1).
+proc eco_leaf_room {leaf hold_room setup_room {early 0}} {
+  set hold_side [expr {$early ? "-from" : "-to"}]
+  set setup_side [expr {$early ? "-to" : "-from"}]
+  set net [[sta::sta_to_db_inst $leaf] findITerm Y]
+  foreach iterm [[$net getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set register [sta::find_instance [[$iterm getInst] getName]]
+    if {$register eq ""} {
+      return 0
+    }
+    set min_paths [find_timing_paths -path_delay min $hold_side $register -group_path_count 1]
+    if {[llength $min_paths] > 0 && [get_property [lindex $min_paths 0] slack] < $hold_room} {
+      return 0
+    }
+    set max_paths [find_timing_paths -path_delay max $setup_side $register -group_path_count 1]
+    if {[llength $max_paths] > 0 && [get_property [lindex $max_paths 0] slack] < $setup_room} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc eco_worst {kind} {
   return [sta::format_time [sta::worst_slack_cmd $kind] 1]
 }
@@ -155,6 +196,55 @@ switch $phase {
         break
       }
     }
+    # Where no slower flavour is left on a miss's path, the clock leaf of its capturing register takes
+    # a faster flavour, or else the leaf of its launching register a slower one. The leaf's registers
+    # must keep 8 ps of hold on the paths that the change shortens, and 450 ps of setup at FF on the
+    # paths that it lengthens (a path with 450 ps at FF keeps about 50 ps at SS, where delays are 1.6
+    # times as long). A swap that leaves the worst hold lower is undone. The setup phase that follows
+    # times every path at SS again. On the routed slice of the fourth pass this took hold from -4.8 to
+    # -2.7 ps in the flow's timing (7 leaves); 15 ps of room, tried first, let no leaf change.
+    set leaf_swaps 0
+    for {set round 0} {$round < 4} {incr round} {
+      set done 0
+      set work {}
+      foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+        set endpoint [get_property $path endpoint]
+        set startpoint [get_property $path startpoint]
+        if {![$endpoint is_top_level_port]} {
+          lappend work [list [get_full_name [$endpoint instance]] faster 1]
+        }
+        # Failing that, the launching register's leaf takes a slower flavour, on the same terms
+        # turned round.
+        if {![$startpoint is_top_level_port]} {
+          lappend work [list [get_full_name [$startpoint instance]] slower 0]
+        }
+      }
+      set tried {}
+      foreach item $work {
+        lassign $item register_name direction early
+        set leaf [eco_clock_leaf [sta::find_instance $register_name]]
+        if {$leaf eq "" || [lsearch -exact $tried [get_full_name $leaf]] >= 0} {
+          continue
+        }
+        lappend tried [get_full_name $leaf]
+        set master [[[sta::sta_to_db_inst $leaf] getMaster] getName]
+        if {[eco_swap_target $master $direction] eq "" || ![eco_leaf_room $leaf 8.0 450.0 $early]} {
+          continue
+        }
+        set before [sta::worst_slack_cmd min]
+        eco_swap $leaf $direction
+        if {[sta::worst_slack_cmd min] < $before} {
+          replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+        } else {
+          incr done
+        }
+      }
+      incr leaf_swaps $done
+      puts $handle [format "leaf round %d: %d clock leaves swapped, hold %s ps" $round $done [eco_worst min]]
+      if {$done == 0} {
+        break
+      }
+    }
     puts $handle [format "after: hold %s ps at FF; %d swaps" [eco_worst min] $swaps]
     close $handle
     write_db $out_dir/8_eco_hold.odb
@@ -191,6 +281,49 @@ switch $phase {
         break
       }
     }
+    # Where a miss's data path has no faster flavour left, the clock leaf of its capturing register
+    # takes a slower one, if that leaf's registers keep 30 ps of hold and the paths they launch keep
+    # the margin and 15 ps more, at SS. A swap that leaves the worst slack lower is undone. The slice
+    # of the fourth pass kept -4.3 ps on five paths from u_fetch/fetch_follows, whose clock comes 150
+    # ps after that of the registers it feeds (run record Fourth full pass). On that routed slice the
+    # leaf swaps took setup from -4.3 to +0.8 ps (3 leaves).
+    set leaf_swaps 0
+    for {set round 0} {$round < 6} {incr round} {
+      set done 0
+      set work {}
+      foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        set endpoint [get_property $path endpoint]
+        if {![$endpoint is_top_level_port]} {
+          lappend work [get_full_name [$endpoint instance]]
+        }
+      }
+      set tried {}
+      foreach register_name $work {
+        set register [sta::find_instance $register_name]
+        set leaf [eco_clock_leaf $register]
+        if {$leaf eq "" || [lsearch -exact $tried [get_full_name $leaf]] >= 0} {
+          continue
+        }
+        lappend tried [get_full_name $leaf]
+        set master [[[sta::sta_to_db_inst $leaf] getMaster] getName]
+        if {[eco_swap_target $master slower] eq "" || ![eco_leaf_room $leaf 30.0 [expr {$margin + 15.0}]]} {
+          continue
+        }
+        set before [sta::worst_slack_cmd max]
+        eco_swap $leaf slower
+        if {[sta::worst_slack_cmd max] < $before} {
+          replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+        } else {
+          incr done
+        }
+      }
+      incr leaf_swaps $done
+      puts $handle [format "leaf round %d: %d clock leaves slower, setup %s ps" $round $done [eco_worst max]]
+      if {$done == 0} {
+        break
+      }
+    }
+
     set counts [dict create L 0 R 0 SL 0]
     set cells 0
     foreach inst [[ord::get_db_block] getInsts] {

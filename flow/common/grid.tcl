@@ -38,6 +38,11 @@ set grid_m7_width 0.544
 set grid_m7_spacing 0.480
 set grid_m7_pitch 10.560            ;# 55 x 0.192
 set grid_m7_offset 2.400
+# Inside the slice M7 carries only power, so a second set of pairs halfway between the first costs no
+# routing. With one pair a pitch, the register files in the east column lay 5.5 um of M6 from the nearest
+# M7 strap and dropped 0.416% against the 0.4% share (run record Fourth full pass). The second set ends
+# 0.7 um inside the slice's east edge.
+set grid_m7_mid_offset 7.200
 
 # The top's M8 straps run across the slices and land on their M7 pins. The top level owns this pitch.
 # One VDD and one VSS strap every 5.28 um, at the 1.6 um width and 1.04 um spacing that keep M8 near its

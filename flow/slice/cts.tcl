@@ -1,6 +1,7 @@
 source flow/common/corners.tcl
 source flow/common/clock.tcl
 source flow/common/clock_tune.tcl
+source flow/common/clock_leaves.tcl
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
 set macro_lib $kit_lib_dir/fakeregfile_128x64.lib
@@ -19,6 +20,12 @@ set detached [clock_detach_pins fakeregfile_128x64 {rclk wclk}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets
+# Leaves whose driver stands over 40 um from a register get a buffer by each group of their registers,
+# 20 um across at most. On the tree of the fourth pass, placement estimates put 294 clock pins over 60 ps
+# of slew at SS, and none after the split (worst 53.7 ps).
+set handle [open $reports/cts_leaves.txt w]
+puts $handle [join [clock_split_leaves 40 20 BUFx8_ASAP7_75t_L clkleaf] \n]
+close $handle
 set handle [open $reports/cts_macros.txt w]
 puts $handle [join [clock_attach_pins $detached] \n]
 # On the tree alone the register files came 413 to 601 ps against a register median of 416 ps at

@@ -20,6 +20,8 @@ add_pdn_stripe -grid slice -layer M6 -width $grid_m6_width -spacing $grid_m6_spa
   -pitch $grid_m6_pitch -offset $grid_m6_offset
 add_pdn_stripe -grid slice -layer M7 -width $grid_m7_width -spacing $grid_m7_spacing \
   -pitch $grid_m7_pitch -offset $grid_m7_offset
+add_pdn_stripe -grid slice -layer M7 -width $grid_m7_width -spacing $grid_m7_spacing \
+  -pitch $grid_m7_pitch -offset $grid_m7_mid_offset
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}

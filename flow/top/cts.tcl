@@ -1,5 +1,6 @@
 source flow/common/corners.tcl
 source flow/common/clock_tune.tcl
+source flow/common/clock_leaves.tcl
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
 set view_dir $::env(SLICE_VIEW_DIR)
@@ -61,6 +62,13 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L \
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+# The stock trees of the TAP and APB clocks get the slice's leaf split (flow/common/clock_leaves.tcl):
+# on the routed top of the fourth pass, four tck clock pins were over 60 ps of slew (78.7 ps at
+# u_tap.dr_shift[0]), on leaves whose driver stood up to 76 um from its registers. The core clock's taps
+# and their trees are left as the trunk balance and its tune expect them.
+set handle [open $reports/cts_leaves.txt w]
+puts $handle [join [clock_split_leaves 40 20 BUFx8_ASAP7_75t_L clkleaf {apb_clk tck}] \n]
+close $handle
 set_propagated_clock [all_clocks]
 set handle [open $reports/cts_macros.txt w]
 set slice_latency [string trim [read [set latency_file [open $view_dir/kcc_slice_SS.latency]]]]
