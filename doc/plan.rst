@@ -636,10 +636,12 @@ Placement repair and taps add 5 to 6 points.
 Power
 -----
 
-- Slice grid: M1 and M2 rails, M5 and M6 straps, and M7 straps at the
-  top's pitch. The slice's supply pins are on M7 where the top's M8
-  straps land on them, so the slice's own analysis is fed where the
-  current enters. The slice's signals stay on M1 to M6.
+- Slice grid: M1 and M2 rails, M5 and M6 straps, denser M5 and M6 pairs
+  over the register files, and M7 straps at the top's pitch with a second
+  set halfway between them (M7 carries no signal inside the slice). The
+  slice's supply pins are on M7 where the top's M8 straps land on them,
+  so the slice's own analysis is fed where the current enters. The
+  slice's signals stay on M1 to M6.
 - Top grid: M7 straps over the top's own logic, and an M8 and M9 mesh near
   its maximum density under the bumps. M8 and M9 carry power only.
 - Bumps stand at a 50 um pitch, VDD and VSS in a checkerboard over the

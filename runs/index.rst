@@ -270,6 +270,51 @@ and DRC counts from detailed route.
      - 0
      - 0
      -
+   * - *Fifth full pass*
+     - slice, split clock leaves
+     - clock tree
+     - -57.2
+     - -14,565.5
+     - 5.3
+     -
+     -
+     -
+   * - *Fifth full pass*
+     - slice, split clock leaves
+     - global route
+     - -82.2
+     - -24,466.9
+     - -5.2
+     - 0
+     -
+     -
+   * - *Fifth full pass*
+     - slice, split clock leaves
+     - sign-off (after ECO)
+     - 5.2
+     - 0
+     - 0.7
+     - 0
+     - 0
+     -
+   * - *Fifth full pass*
+     - top, fifth slice's views
+     - clock tree
+     - -1.2
+     - -1.2
+     - 7.3
+     -
+     -
+     -
+   * - *Fifth full pass*
+     - top, fifth slice's views
+     - global route (failed)
+     -
+     -
+     -
+     - 183
+     -
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.

@@ -1,18 +1,18 @@
 name,figure,value
 kcc_slice,bench_events_per_cycle,4
 kcc_slice,bench_latency_cycles,15
-kcc_slice,cell_area_um2,13036.1
+kcc_slice,cell_area_um2,13052.1
 kcc_slice,core_area_um2,28129.5
 kcc_slice,die_area_um2,28181.9
 kcc_slice,excepted_endpoints,0
 kcc_slice,exceptions,6
-kcc_slice,hold_slack_ns,-0.002827
+kcc_slice,hold_slack_ns,0.000734
 kcc_slice,period_ns,1.111
-kcc_slice,power_mw,88.1195
-kcc_slice,setup_slack_ns,-0.004285
+kcc_slice,power_mw,88.3068
+kcc_slice,setup_slack_ns,0.005189
 kcc_slice,synth_cells,78728
 kcc_slice,timed_endpoints,67827
-kcc_slice,wire_length_um,658009
+kcc_slice,wire_length_um,650933
 kcc_top,bench_events_per_cycle,4
 kcc_top,bench_latency_cycles,15
 kcc_top,cell_area_um2,2417.55

@@ -138,6 +138,34 @@ proc eco_leaf_room {leaf hold_room setup_room {early 0}} {
   return 1
 }
 
+# One round of leaf swaps over work, a list of {register direction early}: each register's clock
+# leaf, once a round, takes the next flavour in that direction where eco_leaf_room allows, and goes
+# back where the worst slack of kind (min or max) fell. Returns the number of swaps kept.
+proc eco_leaf_round {work kind hold_room setup_room} {
+  set done 0
+  set tried {}
+  foreach item $work {
+    lassign $item register_name direction early
+    set leaf [eco_clock_leaf [sta::find_instance $register_name]]
+    if {$leaf eq "" || [lsearch -exact $tried [get_full_name $leaf]] >= 0} {
+      continue
+    }
+    lappend tried [get_full_name $leaf]
+    set master [[[sta::sta_to_db_inst $leaf] getMaster] getName]
+    if {[eco_swap_target $master $direction] eq "" || ![eco_leaf_room $leaf $hold_room $setup_room $early]} {
+      continue
+    }
+    set before [sta::worst_slack_cmd $kind]
+    eco_swap $leaf $direction
+    if {[sta::worst_slack_cmd $kind] < $before} {
+      replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr done
+    }
+  }
+  return $done
+}
+
 proc eco_worst {kind} {
   return [sta::format_time [sta::worst_slack_cmd $kind] 1]
 }
@@ -219,26 +247,7 @@ switch $phase {
           lappend work [list [get_full_name [$startpoint instance]] slower 0]
         }
       }
-      set tried {}
-      foreach item $work {
-        lassign $item register_name direction early
-        set leaf [eco_clock_leaf [sta::find_instance $register_name]]
-        if {$leaf eq "" || [lsearch -exact $tried [get_full_name $leaf]] >= 0} {
-          continue
-        }
-        lappend tried [get_full_name $leaf]
-        set master [[[sta::sta_to_db_inst $leaf] getMaster] getName]
-        if {[eco_swap_target $master $direction] eq "" || ![eco_leaf_room $leaf 8.0 450.0 $early]} {
-          continue
-        }
-        set before [sta::worst_slack_cmd min]
-        eco_swap $leaf $direction
-        if {[sta::worst_slack_cmd min] < $before} {
-          replace_cell $leaf [lindex [get_lib_cells */$master] 0]
-        } else {
-          incr done
-        }
-      }
+      set done [eco_leaf_round $work min 8.0 450.0]
       incr leaf_swaps $done
       puts $handle [format "leaf round %d: %d clock leaves swapped, hold %s ps" $round $done [eco_worst min]]
       if {$done == 0} {
@@ -254,72 +263,69 @@ switch $phase {
     set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
     set handle [open $reports/eco_setup.txt w]
     puts $handle [format "before: setup %s ps at SS, margin %s ps" [eco_worst max] $margin]
+    # Flavour swaps on the data paths, then clock-leaf swaps, in up to three passes: a leaf swap
+    # moves the worst paths elsewhere, where data-path swaps may be left. The rerouted slice of the
+    # fifth pass still gained 19 swaps in the eighth round of a single pass, and kept -10.9 ps after
+    # its leaf swaps.
     set swaps 0
-    for {set round 0} {$round < 8} {incr round} {
-      set done 0
-      # A later search frees the path ends of an earlier one, so the paths' cells are taken first.
-      set work {}
-      foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin] {
-        lappend work [eco_path_insts $path]
-      }
-      foreach item $work {
-        lassign $item cells launch
-        foreach inst $cells {
-          if {[eco_swap $inst faster]} {
+    set leaf_swaps 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+      set pass_swaps 0
+      for {set round 0} {$round < 8} {incr round} {
+        set done 0
+        # A later search frees the path ends of an earlier one, so the paths' cells are taken first.
+        set work {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin] {
+          lappend work [eco_path_insts $path]
+        }
+        foreach item $work {
+          lassign $item cells launch
+          foreach inst $cells {
+            if {[eco_swap $inst faster]} {
+              incr done
+            }
+          }
+          # The launching register goes faster too where its own hold paths leave room at SS. One
+          # register of the slice launched its 40 worst misses.
+          if {$launch ne "" && [eco_hold_room $launch 30.0] && [eco_swap $launch faster]} {
             incr done
           }
         }
-        # The launching register goes faster too where its own hold paths leave room at SS. One
-        # register of the slice launched its 40 worst misses.
-        if {$launch ne "" && [eco_hold_room $launch 30.0] && [eco_swap $launch faster]} {
-          incr done
+        incr swaps $done
+        incr pass_swaps $done
+        puts $handle [format "pass %d, setup round %d: %d swaps, setup %s ps" $pass $round $done [eco_worst max]]
+        if {$done == 0} {
+          break
         }
       }
-      incr swaps $done
-      puts $handle [format "setup round %d: %d swaps, setup %s ps" $round $done [eco_worst max]]
-      if {$done == 0} {
-        break
-      }
-    }
-    # Where a miss's data path has no faster flavour left, the clock leaf of its capturing register
-    # takes a slower one, if that leaf's registers keep 30 ps of hold and the paths they launch keep
-    # the margin and 15 ps more, at SS. A swap that leaves the worst slack lower is undone. The slice
-    # of the fourth pass kept -4.3 ps on five paths from u_fetch/fetch_follows, whose clock comes 150
-    # ps after that of the registers it feeds (run record Fourth full pass). On that routed slice the
-    # leaf swaps took setup from -4.3 to +0.8 ps (3 leaves).
-    set leaf_swaps 0
-    for {set round 0} {$round < 6} {incr round} {
-      set done 0
-      set work {}
-      foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-        set endpoint [get_property $path endpoint]
-        if {![$endpoint is_top_level_port]} {
-          lappend work [get_full_name [$endpoint instance]]
+      # Where a miss's data path has no faster flavour left, the clock leaf of its capturing register
+      # takes a slower one, if that leaf's registers keep 30 ps of hold and the paths they launch keep
+      # the margin and 15 ps more, at SS. Where the miss ends at a port, the launching register's leaf
+      # takes a faster one, on the same terms turned round. A swap that leaves the worst slack lower is
+      # undone. The slice of the fourth pass kept -4.3 ps on five paths from u_fetch/fetch_follows,
+      # whose clock comes 150 ps after that of the registers it feeds (run record Fourth full pass). On
+      # that routed slice the leaf swaps took setup from -4.3 to +0.8 ps (3 leaves).
+      for {set round 0} {$round < 6} {incr round} {
+        set done 0
+        set work {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+          set endpoint [get_property $path endpoint]
+          set startpoint [get_property $path startpoint]
+          if {![$endpoint is_top_level_port]} {
+            lappend work [list [get_full_name [$endpoint instance]] slower 0]
+          } elseif {![$startpoint is_top_level_port]} {
+            lappend work [list [get_full_name [$startpoint instance]] faster 1]
+          }
+        }
+        set done [eco_leaf_round $work max 30.0 [expr {$margin + 15.0}]]
+        incr leaf_swaps $done
+        incr pass_swaps $done
+        puts $handle [format "pass %d, leaf round %d: %d clock leaves swapped, setup %s ps" $pass $round $done [eco_worst max]]
+        if {$done == 0} {
+          break
         }
       }
-      set tried {}
-      foreach register_name $work {
-        set register [sta::find_instance $register_name]
-        set leaf [eco_clock_leaf $register]
-        if {$leaf eq "" || [lsearch -exact $tried [get_full_name $leaf]] >= 0} {
-          continue
-        }
-        lappend tried [get_full_name $leaf]
-        set master [[[sta::sta_to_db_inst $leaf] getMaster] getName]
-        if {[eco_swap_target $master slower] eq "" || ![eco_leaf_room $leaf 30.0 [expr {$margin + 15.0}]]} {
-          continue
-        }
-        set before [sta::worst_slack_cmd max]
-        eco_swap $leaf slower
-        if {[sta::worst_slack_cmd max] < $before} {
-          replace_cell $leaf [lindex [get_lib_cells */$master] 0]
-        } else {
-          incr done
-        }
-      }
-      incr leaf_swaps $done
-      puts $handle [format "leaf round %d: %d clock leaves slower, setup %s ps" $round $done [eco_worst max]]
-      if {$done == 0} {
+      if {$pass_swaps == 0} {
         break
       }
     }
@@ -335,8 +341,8 @@ switch $phase {
         incr cells
       }
     }
-    puts $handle [format "after: setup %s ps at SS; %d swaps; SLVT %.1f%% of %d cells" \
-      [eco_worst max] $swaps [expr {100.0 * [dict get $counts SL] / $cells}] $cells]
+    puts $handle [format "after: setup %s ps at SS; %d swaps, %d clock leaves; SLVT %.1f%% of %d cells" \
+      [eco_worst max] $swaps $leaf_swaps [expr {100.0 * [dict get $counts SL] / $cells}] $cells]
     close $handle
     write_db $out_dir/8_eco.odb
   }
