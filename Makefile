@@ -254,15 +254,19 @@ signoff-summary:
 	done; \
 	exit $$failed
 # The project's own checks run after both sign-off runs, each with its log, whatever the others gave.
-# The clock reports time the routed levels on sign-off's extraction.
+# The clock reports time the routed levels on sign-off's extraction, read onto the database that
+# sign-off exported, whose net names the SPEF matches.
 OWN_CHECKS := slice-scan-shift top-scan-shift four-state four-state-netlist slice-clock-report top-clock-report \
   slice-physical-report top-physical-report flat-sta ir-instances
 signoff: signoff-slice signoff-top
 	@mkdir -p build/own; failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  spef=$$(case $$check in slice-clock-report) echo $(SIGNOFF_DIR)/kcc_slice/parasitics;; \
-	    top-clock-report) echo $(SIGNOFF_DIR)/kcc_top/parasitics;; esac); \
-	  $(MAKE) --no-print-directory $$check CLOCK_SPEF_DIR=$$spef > build/own/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  views=$$(case $$check in \
+	    slice-clock-report) echo CLOCK_SPEF_DIR=$(SIGNOFF_DIR)/kcc_slice/parasitics \
+	      SLICE_CLOCK_ODB=$(SIGNOFF_DIR)/kcc_slice/layout/final.odb;; \
+	    top-clock-report) echo CLOCK_SPEF_DIR=$(SIGNOFF_DIR)/kcc_top/parasitics \
+	      TOP_CLOCK_ODB=$(SIGNOFF_DIR)/kcc_top/layout/final.odb;; esac); \
+	  $(MAKE) --no-print-directory $$check $$views > build/own/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 build/own/$$check.log)"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-summary; \

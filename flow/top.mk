@@ -114,7 +114,7 @@ $(TOP_DIR)/reports/ir_5_place.txt: $(TOP_DIR)/stamps/ir_5_place
 	cat $@
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/5_place.odb $(TOP_SLICE_LIBS) FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_DIR)/scan_chains.txt flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/rc.tcl \
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_DIR)/scan_chains.txt flow/top/cts.tcl flow/top/detour.tcl flow/top/clock_trunk.tcl flow/top/rc.tcl \
 	  flow/common/clock.tcl flow/common/clock_tune.tcl flow/common/clock_leaves.tcl flow/common/scan.tcl flow/common/scan_order.tcl \
 	  flow/common/corners.tcl,$(TOP_ENV))
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/cts
@@ -160,7 +160,7 @@ $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/stamps/eco
 	$(call run_stage,$(TOP_DIR),8_eco_setup,env $(TOP_ROUTE_ENV) ECO_PHASE=setup $(OPENROAD) flow/common/eco.tcl)
 	cat $(TOP_DIR)/reports/eco_trunk.txt $(TOP_DIR)/reports/eco_hold.txt $(TOP_DIR)/reports/eco_setup.txt
 
-# Hold misses that no swap could mend get a buffer each, and only their nets are routed again.
+# Hold misses that no swap could mend get a buffer each, and the top is routed again from its guides.
 TOP_ECO_ROUTE_ENV = $(TOP_ROUTE_ENV) ECO_ROUTE_INPUT=8_eco.odb ECO_ROUTE_OUTPUT=8_eco_route.odb
 $(TOP_DIR)/stamps/eco_route: $(TOP_DIR)/8_eco.odb $(TOP_SLICE_LIBS) FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_DIR)/8_route.spef $(TOP_SDC) flow/common/eco_route.tcl \

@@ -25,6 +25,7 @@ set view_dir [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR)
 set_thread_count 3
 source flow/common/kit.tcl
 source $kit_dir/liberty_suppressions.tcl
+source scripts/annotation.tcl
 
 # DESIGN AND VIEWS
 read_db $::env(DATABASE)
@@ -88,6 +89,21 @@ proc judge {ok message} {
     lappend ::verdicts "FAIL $message"
     incr ::failures
   }
+}
+
+# ANNOTATION
+# A SPEF net that the database does not hold leaves its driver with no wire: read on the flow's own
+# 9_final.odb, sign-off's SPEF missed the slice's clock nets with a slash in their names (STA-1650),
+# and the port registers read up to 72.2 ps from a mean 56 ps early where sign-off read 31.5 ps
+# (run record Sixth full pass). Sign-off's SPEF goes with the database that sign-off exported.
+if {$spef ne ""} {
+  if {[catch {annotation_check} result]} {
+    stop $result
+  }
+  lassign $result unannotated partial unloaded
+  judge [expr {[llength $unannotated] + $partial == 0}] [string trim \
+    "every loaded driver annotated, [llength $unannotated] unannotated and $partial partly\
+    ($unloaded unloaded drivers left out) [lrange $unannotated 0 4]"]
 }
 
 # REGISTERS

@@ -47,6 +47,7 @@ set started [clock seconds]
 
 sta::set_thread_count 3
 source flow/common/kit.tcl
+source scripts/annotation.tcl
 suppress_msg 1212
 
 # DESIGN
@@ -129,33 +130,10 @@ set_propagated_clock [all_clocks]
 # alone would cut the slices' part off every net that crosses their edge.
 read_parasitics
 if {$top_spef ne ""} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation] ||
-      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    stop "the parasitic annotation report could not be read"
+  if {[catch {annotation_check} result]} {
+    stop $result
   }
-
-  # A driver with no load, such as an input that nothing reads, has no net to annotate.
-  set unannotated {}
-  set unloaded 0
-  set section ""
-  foreach line [split $annotation \n] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
-      set section [expr {$partly eq "" ? "none" : "part"}]
-    } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
-      set object [get_ports -quiet $name]
-      if {$object eq ""} {
-        set object [get_pins -quiet $name]
-      }
-      if {$object ne "" && [llength [get_fanout -from $object -pin_levels 1 -flat]] <= 1} {
-        incr unloaded
-      } else {
-        lappend unannotated $name
-      }
-    }
-  }
+  lassign $result unannotated partial unloaded annotation
   set handle [open $out_dir/flat_${tag}_unannotated.txt w]
   puts $handle $annotation
   close $handle

@@ -98,9 +98,10 @@ proc eco_hold_room {inst room} {
 }
 
 # The clock buffer that drives an endpoint register's clock pin, as the timer's instance, or "".
+# A macro (a slice at the top, a register file in the slice) has no CLK pin and gets "".
 proc eco_clock_leaf {register} {
   set clock_pin [sta::find_pin "[get_full_name $register]/CLK"]
-  if {$clock_pin eq ""} {
+  if {$clock_pin eq "" || $clock_pin eq "NULL"} {
     return ""
   }
   set net [sta::sta_to_db_net [$clock_pin net]]

@@ -2,7 +2,7 @@
 # The flavour swaps of the ECO stage (flow/common/eco.tcl) leave a few hold misses where no slower
 # flavour is left on the path: hold -1.9 ps on two scan inputs of the top and -2.8 ps on 18 endpoints
 # of the slice at sign-off (run record Fourth full pass). Here each endpoint that misses hold at FF gets a
-# buffer in front of its pin, placed next to it, and only the nets that changed are routed again.
+# buffer in front of its pin, placed next to it, and the design is routed again from its guides.
 #
 # The session loads SS and FF with the ECO stage's extraction of the routed database, so that an
 # endpoint takes a buffer only where its setup slack at SS leaves room for it. New nets have no
@@ -10,8 +10,8 @@
 # times the result.
 #
 # Steps: fillers out, incremental global route opened, buffers in, the buffers legalized with every
-# other cell locked, the changed nets' wires destroyed, incremental global route closed, fillers in,
-# detailed route (which keeps the untouched wires), supplies connected.
+# other cell locked, incremental global route closed, every signal wire destroyed (the guides stay),
+# fillers in, detailed route, supplies connected.
 source flow/common/kit.tcl
 set_thread_count $::env(NUM_THREADS)
 source $kit_dir/liberty_suppressions.tcl
@@ -100,9 +100,16 @@ for {set round 0} {$round < 3} {incr round} {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     lappend changed_nets [$net getName]
-    set box [[$iterm getInst] getBBox]
-    set x [expr {double([$box xMin]) / $dbu}]
-    set y [expr {double([$box yMin]) / $dbu}]
+    # At the pin: a slice's corner lies up to 300 um from its scan inputs.
+    set location [$iterm getAvgXY]
+    if {[lindex $location 0]} {
+      set x [expr {double([lindex $location 1]) / $dbu}]
+      set y [expr {double([lindex $location 2]) / $dbu}]
+    } else {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {double([$box xMin]) / $dbu}]
+      set y [expr {double([$box yMin]) / $dbu}]
+    }
     set name eco_hold_[llength $inserted]
     insert_buffer -buffer_cell $buffer -load_pins [list $pin] -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
@@ -145,6 +152,16 @@ foreach net_name [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental
+# Every other signal net is then routed again from its guides too. On the top of the sixth pass,
+# with only the changed nets' wires destroyed, detailed route stopped in its third iteration with
+# DRT-1231 at the D pin of a register 27 um from the nearest new buffer, on a net that no buffer had
+# touched (run record Sixth full pass).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts $handle "[llength [lsort -unique $changed_nets]] nets changed; every signal net's wires destroyed, guides kept"
 filler_placement $fillers
 check_placement -verbose
 

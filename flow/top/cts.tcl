@@ -105,6 +105,12 @@ estimate_parasitics -placement
 report_stage_timing $reports cts_before_repair
 
 # TIMING REPAIR
+# Connections that can reach their sinks only round a slice get buffers at the corners of that route
+# first, so that repair_design buffers each piece along its own line (flow/top/detour.tcl).
+source flow/top/detour.tcl
+set handle [open $reports/cts_detours.txt w]
+puts $handle [join [detour_connections BUFx4f_ASAP7_75t_L detour] \n]
+close $handle
 repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 20
 # Useful skew for the setup misses left once slews are repaired.
 estimate_parasitics -placement
@@ -115,6 +121,21 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 8
 detailed_placement
+# The repairs may leave a connection blocked again: it gets its corners once more, and the stage stops
+# if one is still left.
+set handle [open $reports/cts_detours.txt a]
+set blocked [detour_check]
+puts $handle "after repair: [llength $blocked] blocked connections\n[join $blocked \n]"
+if {[llength $blocked]} {
+  puts $handle [join [detour_connections BUFx4f_ASAP7_75t_L detour_late] \n]
+  detailed_placement
+  set blocked [detour_check]
+  puts $handle "after the second detour: [llength $blocked] blocked connections\n[join $blocked \n]"
+}
+close $handle
+if {[llength $blocked]} {
+  error "cts.tcl: [llength $blocked] connections have no route round the slices ($reports/cts_detours.txt)"
+}
 check_placement -verbose
 global_connect
 
