@@ -315,6 +315,33 @@ and DRC counts from detailed route.
      - 183
      -
      -
+   * - *Sixth full pass*
+     - top, fifth slice's views, detours
+     - clock tree
+     - -1.2
+     - -1.2
+     - 7.3
+     -
+     -
+     -
+   * - *Sixth full pass*
+     - top, fifth slice's views, detours
+     - global route
+     - -17.6
+     - -86.5
+     - 8.1
+     - 0
+     -
+     -
+   * - *Sixth full pass*
+     - top, fifth slice's views, detours
+     - sign-off (after ECO and routed hold ECO)
+     - 7.0
+     - 0
+     - 3.2
+     - 0
+     - 0
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.

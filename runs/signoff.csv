@@ -15,16 +15,16 @@ kcc_slice,timed_endpoints,67827
 kcc_slice,wire_length_um,650933
 kcc_top,bench_events_per_cycle,4
 kcc_top,bench_latency_cycles,15
-kcc_top,cell_area_um2,2417.55
+kcc_top,cell_area_um2,2411.58
 kcc_top,core_area_um2,179261
 kcc_top,die_area_um2,181140
 kcc_top,excepted_endpoints,1848
 kcc_top,exceptions,40
-kcc_top,hold_slack_ns,-0.001872
+kcc_top,hold_slack_ns,0.003181
 kcc_top,max_delays_ns,6
 kcc_top,period_ns,1.111
-kcc_top,power_mw,367.962
-kcc_top,setup_slack_ns,0.022047
+kcc_top,power_mw,368.604
+kcc_top,setup_slack_ns,0.007035
 kcc_top,synth_cells,10131
 kcc_top,timed_endpoints,22048
-kcc_top,wire_length_um,245038
+kcc_top,wire_length_um,244051
