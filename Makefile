@@ -228,7 +228,7 @@ ci-netsim: slice-place
 	$(MAKE) --no-print-directory four-state test-four-state
 	$(MAKE) --no-print-directory NETSIM_SLICE_NETLIST=$(SLICE_DIR)/4_scan.v \
 	  NETSIM_SLICE_CHAINS=$(SLICE_DIR)/scan_chains.txt slice-scan-shift
-ci: ci-lock ci-function-top ci-function-slice slice-ci ci-top-early ci-netsim
+ci: ci-lock ci-function-top ci-function-slice slice-ci ci-top-early ci-netsim mutant-proof test-mutant-proof
 
 # TOP LEVEL
 include flow/top.mk
@@ -295,6 +295,16 @@ four-state-netlist:
 	$(FOUR_STATE) --netlist $(NETSIM_TOP_NETLIST) --slice-netlist $(NETSIM_SLICE_NETLIST)
 test-four-state:
 	$(FOUR_STATE) --cases tests/cases
+
+# MUTANT PROOFS
+# Survivors of sign-off's mutant runs proved to change no output of their module under the
+# environment that each proof states (scripts/mutant_proof/check.py), with cases that must fail.
+MUTANT_PROOF := python3 scripts/mutant_proof/check.py --build-dir build/mutant_proof
+.PHONY: mutant-proof test-mutant-proof
+mutant-proof:
+	$(MUTANT_PROOF)
+test-mutant-proof:
+	$(MUTANT_PROOF) --cases tests/cases
 
 # PHYSICAL REPORTS
 # The project's own reports beside sign-off: clock trees, utilization and the slice row, flat
