@@ -218,9 +218,9 @@ slice-ci: slice-place slice-check-floorplan test-check-floorplan slice-early
 ci-lock:
 	signoff lock
 ci-function-top:
-	signoff run signoff/kcc_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/kcc_top
+	signoff run signoff/kcc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/kcc_top
 ci-function-slice:
-	signoff run signoff/kcc_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/kcc_slice
+	signoff run signoff/kcc_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/kcc_slice
 ci-top-early: slice-place
 	$(MAKE) --no-print-directory TOP_SLICE_ODB=$(SLICE_DIR)/5_place.odb top-slice-views top-synth
 	$(MAKE) --no-print-directory TOP_SLICE_ODB=$(SLICE_DIR)/5_place.odb top-early
@@ -271,6 +271,43 @@ signoff: signoff-slice signoff-top
 	done; \
 	$(MAKE) --no-print-directory signoff-summary; \
 	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
+
+# HAND-OFF
+# The views that chip integration takes, in build/handoff. The top: GDS with the slices' inside,
+# netlist, abstract, timing models at SS, TT and FF (one session each, from the function SDC
+# without its driving cell), extracted parasitics and the SDC of each mode. The slice: the views the
+# top was built on (abstract, timing models, parasitics), GDS, netlist and SDC. MANIFEST.txt gives
+# each file's checksum and where it comes from.
+HANDOFF_DIR := build/handoff
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(TOP_DIR)/9_final.odb HANDOFF_SDC=$(TOP_SDC) \
+  $(foreach corner,SS TT FF,HANDOFF_MACRO_LIBS_$(corner)="$(TOP_RAM_LIB) $(TOP_VIEW_DIR)/kcc_slice_$(corner).lib")
+HANDOFF_COPIES := $(TOP_DIR)/9_final.gds:kcc_top.gds $(TOP_DIR)/9_final.v:kcc_top.v \
+  $(SLICE_DIR)/9_final.gds:kcc_slice.gds $(SLICE_DIR)/9_final.v:kcc_slice.v \
+  $(TOP_VIEW_DIR)/kcc_slice.lef:kcc_slice.lef $(TOP_VIEW_DIR)/kcc_slice_TT.spef:kcc_slice.spef \
+  $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/kcc_slice_$(corner).lib:kcc_slice_$(corner).lib) \
+  $(foreach sdc,$(wildcard constraints/*.sdc),$(sdc):$(notdir $(sdc)))
+.PHONY: handoff
+handoff: $(TOP_DIR)/9_final.gds $(SLICE_DIR)/9_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,$(TOP_DIR),handoff_TT,env $(HANDOFF_ENV) HANDOFF_CORNER=TT $(OPENROAD) flow/top/handoff.tcl)
+	$(call run_stage,$(TOP_DIR),handoff_SS,env $(HANDOFF_ENV) HANDOFF_CORNER=SS $(OPENROAD) flow/top/handoff.tcl)
+	$(call run_stage,$(TOP_DIR),handoff_FF,env $(HANDOFF_ENV) HANDOFF_CORNER=FF $(OPENROAD) flow/top/handoff.tcl)
+	grep -h '^HANDOFF' $(TOP_DIR)/logs/handoff_TT.log $(TOP_DIR)/logs/handoff_SS.log $(TOP_DIR)/logs/handoff_FF.log
+	@set -e; for pair in $(HANDOFF_COPIES); do \
+	  test -s $${pair%%:*} || { echo "handoff: missing $${pair%%:*}"; exit 1; }; \
+	  cp $${pair%%:*} $(HANDOFF_DIR)/$${pair##*:}; \
+	done; \
+	commit=$$(git rev-parse --short HEAD); \
+	cd $(HANDOFF_DIR); \
+	{ echo "# Hand-off views of kcc_top, written by make handoff at commit $$commit."; \
+	  echo "# sha256, file, source"; \
+	  for pair in $(HANDOFF_COPIES); do echo "$$(sha256sum $${pair##*:} | cut -c1-64)  $${pair##*:}  $${pair%%:*}"; done; \
+	  for file in kcc_top.lef kcc_top.spef kcc_top_SS.lib kcc_top_TT.lib kcc_top_FF.lib; do \
+	    test -s $$file || { echo "handoff: missing $$file" >&2; exit 1; }; \
+	    echo "$$(sha256sum $$file | cut -c1-64)  $$file  flow/top/handoff.tcl on $(TOP_DIR)/9_final.odb"; \
+	  done; } > MANIFEST.txt
+	@echo "HANDOFF PASS: $$(($$(wc -l < $(HANDOFF_DIR)/MANIFEST.txt) - 2)) files in $(HANDOFF_DIR)"
 
 # NETLIST SIMULATIONS
 # A flush of every scan chain, and a four-state reset run, on the final netlists by default.

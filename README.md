@@ -52,8 +52,8 @@ full pass* and *Sixth full pass*), not from one run of it on a clean checkout.
 ## Building and testing
 
 The tools needed are the machine's `signoff` command (the project's sign-off),
-Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform in
-`$FLOW_HOME/platforms/asap7`.
+Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, SymbiYosys (`sby`, for
+the mutant proofs) and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 
 ```
 make ci             # the test command: sign-off of function and constraints, slice flow and checks
@@ -61,12 +61,21 @@ make slice-place    # slice: synthesis, floorplan, grid, placement
 make top-place      # top: slice views, synthesis, floorplan, pins, bumps, grid, placement
 make top-ir-estimate
 make signoff        # both levels to GDS, sign-off runs and the project's own checks (outside CI)
+make handoff        # hand-off views in build/handoff, from the routed levels
+make mutant-proof   # proofs for surviving mutants, under the environment each states
 ```
 
 `make ci` is what `.ci/run` runs. It runs `signoff run --only
-lock,design,bench,mutants` on both levels, the slice flow through placement
-with the floorplan check and its failing cases, and `signoff run --early` on
-both levels. A stage reruns when the content of its inputs changes. Builds go
+lock,design,bench,coverage,mutants` on both levels, the slice flow through
+placement with the floorplan check and its failing cases, `signoff run
+--early` on both levels, and the mutant proofs with their failing cases.
+
+`make handoff` writes what chip integration takes: for `kcc_top` its GDS
+(the slices' inside), netlist, abstract LEF, timing models at SS, TT and FF
+(one session a corner, from the function SDC without its driving cell),
+extracted parasitics and the SDC of each mode; for `kcc_slice` the views
+the top was built on, its GDS, netlist and SDC. `MANIFEST.txt` lists each
+file with its checksum and source. A stage reruns when the content of its inputs changes. Builds go
 to `build/`, which can be a link to a cache folder.
 
 ## Documents
