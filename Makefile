@@ -240,11 +240,11 @@ include flow/top.mk
 SIGNOFF_DIR := build/signoff
 .PHONY: signoff signoff-slice signoff-top signoff-summary
 signoff-slice: $(SLICE_DIR)/9_final.gds
-	signoff run signoff/kcc_slice.toml --record --out $(SIGNOFF_DIR)/kcc_slice > $(SLICE_DIR)/logs/signoff.log 2>&1; \
-	  echo $$? > $(SLICE_DIR)/reports/signoff.status; tail -3 $(SLICE_DIR)/logs/signoff.log
+	status=0; signoff run signoff/kcc_slice.toml --record --out $(SIGNOFF_DIR)/kcc_slice > $(SLICE_DIR)/logs/signoff.log 2>&1 \
+	  || status=$$?; echo $$status > $(SLICE_DIR)/reports/signoff.status; tail -3 $(SLICE_DIR)/logs/signoff.log
 signoff-top: $(TOP_DIR)/9_final.gds signoff-slice
-	signoff run signoff/kcc_top.toml --record --out $(SIGNOFF_DIR)/kcc_top > $(TOP_DIR)/logs/signoff.log 2>&1; \
-	  echo $$? > $(TOP_DIR)/reports/signoff.status; tail -3 $(TOP_DIR)/logs/signoff.log
+	status=0; signoff run signoff/kcc_top.toml --record --out $(SIGNOFF_DIR)/kcc_top > $(TOP_DIR)/logs/signoff.log 2>&1 \
+	  || status=$$?; echo $$status > $(TOP_DIR)/reports/signoff.status; tail -3 $(TOP_DIR)/logs/signoff.log
 signoff-summary:
 	@failed=0; \
 	for level in kcc_slice kcc_top; do \
@@ -256,6 +256,10 @@ signoff-summary:
 # The project's own checks run after both sign-off runs, each with its log, whatever the others gave.
 # The clock reports time the routed levels on sign-off's extraction, read onto the database that
 # sign-off exported, whose net names the SPEF matches.
+# The slice's sign-off run and the top's detailed route do not fit in memory together: beside the
+# slice's run, the top's router was killed at 23.7 GB (run record Seventh full pass). The slice is
+# signed off before the top is built.
+.NOTPARALLEL: signoff
 OWN_CHECKS := slice-scan-shift top-scan-shift four-state four-state-netlist slice-clock-report top-clock-report \
   slice-physical-report top-physical-report flat-sta ir-instances
 signoff: signoff-slice signoff-top
