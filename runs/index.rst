@@ -342,6 +342,60 @@ and DRC counts from detailed route.
      - 0
      - 0
      -
+   * - *Seventh full pass*
+     - slice, clean checkout
+     - clock tree
+     - -57.3
+     - -14,602.5
+     - 5.3
+     -
+     -
+     -
+   * - *Seventh full pass*
+     - slice, clean checkout
+     - global route
+     - -63.6
+     - -15,568.6
+     - 3.2
+     - 0
+     -
+     -
+   * - *Seventh full pass*
+     - slice, clean checkout
+     - sign-off (after ECO)
+     - -14.5
+     - -47.7
+     - -5.5
+     - 0
+     - 0
+     -
+   * - *Seventh full pass*
+     - top, seventh slice's views
+     - clock tree
+     - -7.1
+     - -12.4
+     - 7.9
+     -
+     -
+     -
+   * - *Seventh full pass*
+     - top, seventh slice's views
+     - global route
+     - -21.5
+     - -43.3
+     - 8.0
+     - 0
+     -
+     -
+   * - *Seventh full pass*
+     - top, seventh slice's views
+     - sign-off (after ECO and routed hold ECO)
+     - 5.6
+     - 0
+     - 4.1
+     - 0
+     - 0
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.

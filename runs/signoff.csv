@@ -1,30 +1,30 @@
 name,figure,value
 kcc_slice,bench_events_per_cycle,4
 kcc_slice,bench_latency_cycles,15
-kcc_slice,cell_area_um2,13052.1
+kcc_slice,cell_area_um2,13079.6
 kcc_slice,core_area_um2,28129.5
 kcc_slice,die_area_um2,28181.9
 kcc_slice,excepted_endpoints,0
 kcc_slice,exceptions,6
-kcc_slice,hold_slack_ns,0.000734
+kcc_slice,hold_slack_ns,-0.005477
 kcc_slice,period_ns,1.111
-kcc_slice,power_mw,88.3068
-kcc_slice,setup_slack_ns,0.005189
+kcc_slice,power_mw,88.3317
+kcc_slice,setup_slack_ns,-0.014461
 kcc_slice,synth_cells,78728
 kcc_slice,timed_endpoints,67827
-kcc_slice,wire_length_um,650933
+kcc_slice,wire_length_um,651300
 kcc_top,bench_events_per_cycle,4
 kcc_top,bench_latency_cycles,15
-kcc_top,cell_area_um2,2411.58
+kcc_top,cell_area_um2,2416.33
 kcc_top,core_area_um2,179261
 kcc_top,die_area_um2,181140
 kcc_top,excepted_endpoints,1848
 kcc_top,exceptions,40
-kcc_top,hold_slack_ns,0.003181
+kcc_top,hold_slack_ns,0.004071
 kcc_top,max_delays_ns,6
 kcc_top,period_ns,1.111
-kcc_top,power_mw,368.604
-kcc_top,setup_slack_ns,0.007035
+kcc_top,power_mw,368.725
+kcc_top,setup_slack_ns,0.005642
 kcc_top,synth_cells,10131
 kcc_top,timed_endpoints,22048
-kcc_top,wire_length_um,244051
+kcc_top,wire_length_um,244307
