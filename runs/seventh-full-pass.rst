@@ -165,5 +165,6 @@ What this pass leaves
   skew. Until the spread is smaller, the slice's closure rests on the ECO's swaps and differs from
   run to run (open items full_signoff, kcc_slice:slack and kcc_top:levels).
 - make signoff as one command on a clean checkout, after that fix.
-- The flow's own SPEF loses an instance with a slash in its name (here a cloned clock gate).
+- The flow's own SPEF loses an instance with a slash in its name (here a cloned clock gate); the
+  slice's SPEF in build/handoff is that extraction.
 - The routed hold ECO still routes the whole top again (22.2 minutes here).

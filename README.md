@@ -76,7 +76,9 @@ placement with the floorplan check and its failing cases, `signoff run
 (one session a corner, from the function SDC without its driving cell),
 extracted parasitics and the SDC of each mode; for `kcc_slice` the views
 the top was built on, its GDS, netlist and SDC. `MANIFEST.txt` lists each
-file with its checksum and source. A stage reruns when the content of its inputs changes. Builds go
+file with its checksum and source. The slice's parasitics there are the flow's own
+extraction, which loses instances with a slash in their names (in the
+seventh pass, one cloned clock gate; run record *Seventh full pass*). A stage reruns when the content of its inputs changes. Builds go
 to `build/`, which can be a link to a cache folder.
 
 ## Documents
