@@ -151,8 +151,10 @@ $(SLICE_DIR)/8_route.odb: $(SLICE_DIR)/stamps/drt
 
 # Timing ECO on the routed slice, on its extracted parasitics: threshold-voltage swaps only. Setup
 # keeps 6 ps in hand, since flat timing at the top read a slice path 5.2 ps worse than the slice alone
-# (run record Third full pass).
-SLICE_ECO_ENV = $(SLICE_ROUTE_ENV) ECO_SETUP_MARGIN=6
+# (run record Third full pass). Hold keeps 6 ps too, since flat timing read slice hold up to 6 ps worse;
+# on the eighth pass's routed slice it left internal hold at 5.8 ps after the setup phase, where the
+# ports' own hold paths, which the top times, kept 3.6 ps.
+SLICE_ECO_ENV = $(SLICE_ROUTE_ENV) ECO_SETUP_MARGIN=6 ECO_HOLD_MARGIN=6
 $(SLICE_DIR)/stamps/eco: $(SLICE_DIR)/8_route.odb FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(SLICE_SDC) flow/common/eco.tcl flow/common/names.tcl scripts/annotation.tcl flow/common/corners.tcl flow/common/kit.tcl,$(SLICE_ECO_ENV))
 $(SLICE_DIR)/8_eco.odb: $(SLICE_DIR)/stamps/eco

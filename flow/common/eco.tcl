@@ -10,8 +10,8 @@
 #            alone does not reach the timer: the routed slice of the second full pass read
 #            +92.8 ps of setup at SS without reading the SPEF back and -35.0 ps with it, as
 #            sign-off did;
-#   hold     at FF, the cells of hold misses (launching register, then the data path) take a
-#            slower flavour (SL to L, L to R);
+#   hold     at FF, the cells of paths under the hold margin (launching register, then the data
+#            path) take a slower flavour (SL to L, L to R);
 #   setup    at SS, the logic cells of setup misses take a faster flavour (R to L, L to SL).
 # One corner a session: with SS and FF loaded, extraction stopped with signal 11 in an earlier
 # trial. Setup goes last, so that what hold slowed is sped up again where setup needs it; a
@@ -201,12 +201,13 @@ switch $phase {
   }
   hold {
     eco_open $out_dir/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route.odb"}] FF 1
+    set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
     set handle [open $reports/eco_hold.txt w]
-    puts $handle [format "before: hold %s ps at FF" [eco_worst min]]
+    puts $handle [format "before: hold %s ps at FF, margin %s ps" [eco_worst min] $hold_margin]
     set swaps 0
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 6} {incr round} {
       set done 0
-      foreach path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+      foreach path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max $hold_margin] {
         lassign [eco_path_insts $path] cells launch
         set swapped 0
         if {$launch ne "" && [eco_swap $launch slower]} {
