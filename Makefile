@@ -319,7 +319,9 @@ HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(TOP_DIR)/9_final.odb HAND
 HANDOFF_COPIES := $(TOP_DIR)/9_final.gds:kcc_top.gds $(TOP_DIR)/9_final.v:kcc_top.v \
   $(SLICE_DIR)/9_final.gds:kcc_slice.gds $(SLICE_DIR)/9_final.v:kcc_slice.v \
   $(TOP_VIEW_DIR)/kcc_slice.lef:kcc_slice.lef $(TOP_VIEW_DIR)/kcc_slice_TT.spef:kcc_slice.spef \
-  $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/kcc_slice_$(corner).lib:kcc_slice_$(corner).lib)
+  $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/kcc_slice_$(corner).lib:kcc_slice_$(corner).lib) \
+  $(TOP_DIR)/bumps.csv:kcc_top.bumps.csv \
+  $(TOP_DIR)/scan_chains_cts.txt:kcc_top.scan_chains.txt $(SLICE_DIR)/scan_chains_cts.txt:kcc_slice.scan_chains.txt
 
 # Port budgets in the constraint files count from at_mean_arrival, which needs sign-off's sdc.tcl
 # and a register inside the block. The hand-off SDCs give them as delays from the clock pin, with
