@@ -156,12 +156,75 @@ if {[info exists ::env(HANDOFF_MODE)]} {
 
 # TIMING MODEL
 # One corner for each session: with several loaded, the fast model takes the slow clock-to-output.
-# The port driving cell would be counted into every arc of the model.
+# The driving cells and derates are held back while the SDC is read and put in further down.
+set port_drives {}
+set derate_calls {}
 rename set_driving_cell kit_set_driving_cell
-proc set_driving_cell {args} {}
+rename set_timing_derate kit_set_timing_derate
+proc set_driving_cell {args} {
+  lappend ::port_drives $args
+}
+proc set_timing_derate {args} {
+  lappend ::derate_calls $args
+}
 read_sdc $::env(HANDOFF_SDC)
 rename set_driving_cell {}
 rename kit_set_driving_cell set_driving_cell
+rename set_timing_derate {}
+rename kit_set_timing_derate set_timing_derate
+
+# DERATES
+# Each factor is kept by delay kind, side and library cell, where "" stands for every cell.
+set derates {}
+foreach call $derate_calls {
+  set kinds {}
+  set side ""
+  set factor ""
+  set cells {}
+  foreach word $call {
+    if {$word in {-early -late}} {
+      set side [string range $word 1 end]
+    } elseif {$word eq "-cell_delay"} {
+      lappend kinds cell
+    } elseif {$word eq "-net_delay"} {
+      lappend kinds net
+    } elseif {[string is double -strict $word]} {
+      set factor $word
+    } elseif {[string match -* $word]} {
+      handoff_fail "set_timing_derate $call: $word is not carried into the model"
+    } else {
+      foreach object $word {
+        if {[sta::object_type $object] ne "LibertyCell"} {
+          handoff_fail "set_timing_derate $call: only library cells are carried into the model"
+        }
+        lappend cells [get_name $object]
+      }
+    }
+  }
+  if {$side eq "" || $factor eq "" || ([llength $cells] > 0 && $kinds ne "cell")} {
+    handoff_fail "set_timing_derate $call is not carried into the model"
+  }
+  if {[llength $kinds] == 0} {
+    set kinds {cell net}
+  }
+  if {[llength $cells] == 0} {
+    set cells [list ""]
+  }
+  foreach kind $kinds {
+    foreach cell $cells {
+      dict set derates $kind $side $cell $factor
+    }
+  }
+}
+
+proc derate_factor {kind side cell} {
+  foreach key [list $cell ""] {
+    if {[dict exists $::derates $kind $side $key]} {
+      return [dict get $::derates $kind $side $key]
+    }
+  }
+  return 1.0
+}
 
 # PARASITICS
 # The extraction rules have one corner, so each session extracts the same wires. The timer counts
@@ -177,17 +240,236 @@ if {[llength $unannotated] > 0} {
   exit 1
 }
 puts "HANDOFF $corner annotation: every loaded driver annotated, $partial in part, $unloaded without a load"
+
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# PORT DRIVE
+# The model is timed at the slews of sign-off's driving cells, and each cell's own delay, measured
+# as the change in arrival at the port's first load, is taken out of the arcs further down, since
+# the integrator's driver adds it again at the pin. A port without an arrival (tied or reset)
+# stays undriven. Once asked for an arrival, the timer keeps each net's reduced model, which a later
+# driving cell or write_timing_model's unloading of the outputs does not reach, so the SPEF is read
+# again before the model is written.
+proc first_load_arrivals {port} {
+  set load ""
+  foreach pin [get_fanout -from $port -pin_levels 1 -flat] {
+    if {[get_full_name $pin] ne [get_full_name $port]} {
+      set load $pin
+      break
+    }
+  }
+  if {$load eq ""} {
+    return {}
+  }
+  set arrivals {}
+  foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+    set value [get_property $load $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      return {}
+    }
+    lappend arrivals $value
+  }
+  return $arrivals
+}
+
+set driven_ports {}
+set undriven_arrivals {}
+foreach call $port_drives {
+  set measured {}
+  foreach port [lindex $call end] {
+    set arrivals [first_load_arrivals $port]
+    if {[llength $arrivals] > 0} {
+      lappend measured $port
+      dict set driven_ports [get_full_name $port] $port
+      dict set undriven_arrivals [get_full_name $port] $arrivals
+    }
+  }
+  if {[llength $measured] > 0} {
+    set_driving_cell {*}[lrange $call 0 end-1] $measured
+  }
+}
+read_spef $spef
 if {$corner ne "TT"} {
   file delete $spef
 } else {
   file rename -force $spef $handoff_dir/kcc_top.spef
 }
 
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
-
 # VIEWS
-write_timing_model -library_name kcc_top_$corner -cell_name kcc_top $handoff_dir/kcc_top_$corner.lib
+# write_timing_model sets every derate aside. The clock-to-output arcs are written from the plain
+# delays, and the integrator's derates apply to them in place as to any cell. No derate on the
+# model reaches its setup and hold arcs, so those are written again from sign-off's derated delays,
+# annotated through an SDF, and take the place of the plain ones.
+set model $handoff_dir/kcc_top_$corner.lib
+set plain_model $handoff_dir/kcc_top_$corner.plain.lib
+set derated_model $handoff_dir/kcc_top_$corner.derated.lib
+write_timing_model -library_name kcc_top_$corner -cell_name kcc_top $plain_model
+
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] {
+    lappend clock_sources [get_full_name $pin]
+  }
+}
+set drive_delays {}
+set clock_delays {}
+dict for {name port} $driven_ports {
+  set arrivals [first_load_arrivals $port]
+  if {[llength $arrivals] == 0} {
+    handoff_fail "$name has no arrival once driven"
+  }
+  set undriven [dict get $undriven_arrivals $name]
+  foreach key {rise_early rise_late fall_early fall_late} before $undriven after $arrivals {
+    dict set drive_delays $name $key [expr {$after - $before}]
+  }
+  if {$name in $clock_sources} {
+    lappend clock_delays "$name [format %.1f [dict get $drive_delays $name rise_late]] ps"
+  }
+}
+puts "HANDOFF $corner driving cells taken out at [dict size $drive_delays] ports ([join $clock_delays {, }])"
+
+set plain_sdf $handoff_dir/kcc_top_$corner.plain.sdf
+set derated_sdf $handoff_dir/kcc_top_$corner.derated.sdf
+write_sdf -digits 4 -no_timestamp $plain_sdf
+set sdf_in [open $plain_sdf]
+set sdf_out [open $derated_sdf w]
+set cell ""
+set triple {\((-?[0-9.]+):(-?[0-9.]*):(-?[0-9.]+)\)}
+while {[gets $sdf_in line] >= 0} {
+  regexp {\(CELLTYPE "([^"]*)"\)} $line -> cell
+  if {[regexp {\((IOPATH|INTERCONNECT)\s} $line -> path]} {
+    set kind [expr {$path eq "IOPATH" ? "cell" : "net"}]
+    set early [derate_factor $kind early $cell]
+    set late [derate_factor $kind late $cell]
+    set scaled ""
+    set rest $line
+    while {[regexp -indices $triple $rest whole]} {
+      regexp $triple $rest -> least typical most
+      append scaled [string range $rest 0 [lindex $whole 0]-1] \
+        ([format %.4f [expr {$least * $early}]]:$typical:[format %.4f [expr {$most * $late}]])
+      set rest [string range $rest [lindex $whole 1]+1 end]
+    }
+    set line $scaled$rest
+  }
+  puts $sdf_out $line
+}
+close $sdf_in
+close $sdf_out
+
+# The writer gives some conditional arcs a COND that the reader does not match. Those arcs keep
+# the unconditional arc's delay, which moves a hold arc by up to 2 ps.
+suppress_message STA 191
+read_sdf $derated_sdf
+write_timing_model -library_name kcc_top_$corner -cell_name kcc_top $derated_model
+
+# MERGED MODEL
+# Timing groups are keyed by pin, related pin and type. Each group loses the delay of the driving
+# cells at its pins, late where the port's arrival makes the arc longer (clock-to-output, data into
+# setup, clock into hold) and early where it makes it shorter.
+proc liberty_groups {file} {
+  set handle [open $file]
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  set groups {}
+  set pin ""
+  set group {}
+  set depth 0
+  foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {$depth == 0 && ![regexp {^\s*timing\(\)\s*\{} $line]} {
+      lappend groups {} $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      set text [join $group \n]
+      set group {}
+      set related ""
+      regexp {related_pin : "([^"]+)"} $text -> related
+      if {![regexp {timing_type : (\w+)} $text -> type]} {
+        handoff_fail "$file has a timing group of $pin without a type"
+      }
+      lappend groups [list $pin $related $type] $text
+    }
+  }
+  return $groups
+}
+
+proc drive_delay {port key} {
+  if {[dict exists $::drive_delays $port]} {
+    return [dict get $::drive_delays $port $key]
+  }
+  return 0.0
+}
+
+proc without_drive {key text} {
+  lassign $key pin related type
+  if {![dict exists $::drive_delays $pin] && ![dict exists $::drive_delays $related]} {
+    return $text
+  }
+  if {[regexp {^(rising|falling)_edge$} $type -> edge]} {
+    set edge [expr {$edge eq "rising" ? "rise" : "fall"}]
+    set late [drive_delay $related ${edge}_late]
+    set offsets [list cell_rise [expr {-$late}] cell_fall [expr {-$late}]]
+  } elseif {[regexp {^setup_(rising|falling)$} $type -> edge]} {
+    set clock [drive_delay $related [expr {$edge eq "rising" ? "rise" : "fall"}]_early]
+    set offsets [list rise_constraint [expr {$clock - [drive_delay $pin rise_late]}] \
+      fall_constraint [expr {$clock - [drive_delay $pin fall_late]}]]
+  } elseif {[regexp {^hold_(rising|falling)$} $type -> edge]} {
+    set clock [drive_delay $related [expr {$edge eq "rising" ? "rise" : "fall"}]_late]
+    set offsets [list rise_constraint [expr {[drive_delay $pin rise_early] - $clock}] \
+      fall_constraint [expr {[drive_delay $pin fall_early] - $clock}]]
+  } elseif {[regexp {^(min|max)_clock_tree_path$} $type -> bound]} {
+    set side [expr {$bound eq "min" ? "early" : "late"}]
+    set offsets [list cell_rise [expr {-[drive_delay $pin rise_$side]}] \
+      cell_fall [expr {-[drive_delay $pin fall_$side]}]]
+  } else {
+    handoff_fail "a $type arc of $pin against '$related' has no rule for the driving cell"
+  }
+  set lines {}
+  set table ""
+  foreach line [split $text \n] {
+    regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table
+    if {[dict exists $offsets $table] && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+      set offset [dict get $offsets $table]
+      set shifted [lmap number [split $numbers ,] { format %.5f [expr {$number + $offset}] }]
+      set line $head[join $shifted ,]$tail
+    }
+    lappend lines $line
+  }
+  return [join $lines \n]
+}
+
+set derated_checks {}
+foreach {key text} [liberty_groups $derated_model] {
+  if {[regexp {^(setup|hold|recovery|removal)_} [lindex $key 2]]} {
+    dict set derated_checks $key $text
+  }
+}
+set out [open $model w]
+set replaced 0
+foreach {key text} [liberty_groups $plain_model] {
+  if {[regexp {^(setup|hold|recovery|removal)_} [lindex $key 2]]} {
+    if {![dict exists $derated_checks $key]} {
+      handoff_fail "the derated model has no [lindex $key 2] arc of [lindex $key 0] against [lindex $key 1]"
+    }
+    set text [dict get $derated_checks $key]
+    incr replaced
+  }
+  if {$key ne ""} {
+    set text [without_drive $key $text]
+  }
+  puts $out $text
+}
+close $out
+if {$replaced != [dict size $derated_checks]} {
+  handoff_fail "the derated model has [dict size $derated_checks] checks and the plain one $replaced"
+}
+puts "HANDOFF $corner $replaced setup and hold arcs written from derated delays"
+file delete $plain_model $derated_model $plain_sdf $derated_sdf
+
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/kcc_top.lef
 }
