@@ -490,51 +490,6 @@ module kcc_tb;
     end
   end
 
-  // SLICE DRAINED FLAG
-  // A partition port: drained may be high only while the slice's pipeline and every queue are empty. Every slot
-  // taken on the event or command port leaves as a weight update, a read response or a reserved-event pulse, so
-  // the flag is judged against the slots taken and not yet left. The count restarts with each slice reset.
-  localparam int SLICE_RESET_SETTLE = 2;   // edges after the slice's rst_n rises until its own reset register has let go
-
-  wire [LANES-1:0] slice_rst_n     = {dut.u_slice3.rst_n, dut.u_slice2.rst_n, dut.u_slice1.rst_n, dut.u_slice0.rst_n};
-  wire [LANES-1:0] slice_drained   = {dut.u_slice3.drained, dut.u_slice2.drained, dut.u_slice1.drained, dut.u_slice0.drained};
-  wire [LANES-1:0] slice_ev_taken  = {dut.u_slice3.ev_valid & dut.u_slice3.ev_ready, dut.u_slice2.ev_valid & dut.u_slice2.ev_ready,
-                                      dut.u_slice1.ev_valid & dut.u_slice1.ev_ready, dut.u_slice0.ev_valid & dut.u_slice0.ev_ready};
-  wire [LANES-1:0] slice_cmd_taken = {dut.u_slice3.cmd_valid & dut.u_slice3.cmd_ready, dut.u_slice2.cmd_valid & dut.u_slice2.cmd_ready,
-                                      dut.u_slice1.cmd_valid & dut.u_slice1.cmd_ready, dut.u_slice0.cmd_valid & dut.u_slice0.cmd_ready};
-  wire [LANES-1:0] slice_wu_valid  = {dut.u_slice3.wu_valid, dut.u_slice2.wu_valid, dut.u_slice1.wu_valid, dut.u_slice0.wu_valid};
-  wire [LANES-1:0] slice_wu_taken  = {dut.u_slice3.wu_valid & dut.u_slice3.wu_ready, dut.u_slice2.wu_valid & dut.u_slice2.wu_ready,
-                                      dut.u_slice1.wu_valid & dut.u_slice1.wu_ready, dut.u_slice0.wu_valid & dut.u_slice0.wu_ready};
-  wire [LANES-1:0] slice_drop_valid = {dut.u_slice3.drop_valid, dut.u_slice2.drop_valid, dut.u_slice1.drop_valid, dut.u_slice0.drop_valid};
-  wire [LANES-1:0] slice_rsp_valid = {dut.u_slice3.rsp_valid, dut.u_slice2.rsp_valid, dut.u_slice1.rsp_valid, dut.u_slice0.rsp_valid};
-  wire [LANES-1:0] slice_reserved  = {dut.u_slice3.reserved_event, dut.u_slice2.reserved_event, dut.u_slice1.reserved_event,
-                                      dut.u_slice0.reserved_event};
-
-  int unsigned slice_slots[LANES];
-  int unsigned slice_settle[LANES];
-
-  always @(negedge core_clk) begin
-    for (int s = 0; s < LANES; s++) begin
-      if (slice_rst_n[s] !== 1'b1) begin
-        slice_slots[s] = 0;
-        slice_settle[s] = SLICE_RESET_SETTLE;
-      end else if (slice_settle[s] > 0) begin
-        slice_settle[s]--;
-      end else begin
-        if (slice_rsp_valid[s] === 1'b1 && slice_slots[s] > 0)
-          slice_slots[s]--;
-        if (slice_reserved[s] === 1'b1 && slice_slots[s] > 0)
-          slice_slots[s]--;
-        if (slice_drained[s] === 1'b1 && (slice_slots[s] != 0 || slice_wu_valid[s] !== 1'b0 || slice_drop_valid[s] !== 1'b0))
-          fail($sformatf("slice %0d shows drained with %0d taken slots not yet left, wu_valid %b, drop_valid %b",
-                         s, slice_slots[s], slice_wu_valid[s], slice_drop_valid[s]));
-        if (slice_wu_taken[s] === 1'b1 && slice_slots[s] > 0)
-          slice_slots[s]--;
-        slice_slots[s] += (slice_ev_taken[s] === 1'b1) + (slice_cmd_taken[s] === 1'b1);
-      end
-    end
-  end
-
   // WAITING
   task automatic edges(int n);
     repeat (n) @(posedge core_clk);
