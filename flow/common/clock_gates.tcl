@@ -146,6 +146,7 @@ proc clock_rehang_outliers {port tolerance prefix} {
   set median [lindex $all [expr {[llength $all] / 2}]]
 
   # Clock gates whose registers sit near the median
+  set heads [clock_branch_arrivals]
   set gates {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -155,14 +156,9 @@ proc clock_rehang_outliers {port tolerance prefix} {
     if {$net eq "NULL" || [lindex [clock_net_root $net] 0] ne $port} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set arrival [clock_pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
-        if {abs($arrival - $median) <= $tolerance / 2.0} {
-          lappend gates [concat [list $inst] [clock_leaf_xy $inst]]
-        }
-        break
-      }
+    set name [$inst getName]
+    if {[dict exists $heads $name] && abs([clock_mean [dict get $heads $name]] - $median) <= $tolerance / 2.0} {
+      lappend gates [concat [list $inst] [clock_leaf_xy $inst]]
     }
   }
 
@@ -217,5 +213,105 @@ proc clock_rehang_outliers {port tolerance prefix} {
     incr count
   }
   lappend lines "[llength [concat {*}[dict values $groups]]] registers moved behind $count buffers"
+  return $lines
+}
+
+# BRANCH HEADS TUNED TO A LATE TARGET
+# The builder balances the clock gates' input pins, not the registers behind them, and a gate's own
+# delay grows with its load, so gated branches of the tree of the eighth pass came 380 to 434 ps at
+# SS, with most registers' spread lying between branches rather than inside them. A branch head is a
+# register's clock gate, or for a free register its leaf driver. Each head whose registers' mean
+# arrival lies more than tolerance ps before the target, a quantile of all register arrivals, gets a
+# delay buffer ahead of its clock input, round by round. A step of one buffer is about twice the
+# tolerance, so the heads end within the tolerance of the target. The latest branches are left as
+# they are. Needs propagated clocks and parasitics.
+
+# The clock gate above a tree net, or "".
+proc clock_gate_above {net} {
+  for {set depth 0} {$depth < 64 && $net ne "" && $net ne "NULL"} {incr depth} {
+    set driver [clock_driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [clock_input_net $driver]
+  }
+  return ""
+}
+
+proc clock_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Register arrivals by branch head name.
+proc clock_branch_arrivals {} {
+  set heads [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set head [clock_gate_above [$clock getNet]]
+    if {$head eq ""} {
+      set head [clock_driver_of [$clock getNet]]
+    }
+    if {$head ne ""} {
+      dict lappend heads [$head getName] [clock_pin_arrival $inst CLK]
+    }
+  }
+  return $heads
+}
+
+proc clock_tune_heads {quantile tolerance delay_cell prefix {target ""}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_cell]
+  if {$target eq ""} {
+    set all {}
+    dict for {name arrivals} [clock_branch_arrivals] {
+      lappend all {*}$arrivals
+    }
+    set all [lsort -real $all]
+    set target [lindex $all [expr {int([llength $all] * $quantile)}]]
+    set lines [list [format "target %.1f ps, the %.2f quantile of %d registers" $target $quantile [llength $all]]]
+  } else {
+    set lines [list [format "target %.1f ps, as given" $target]]
+  }
+  set count 0
+  for {set round 0} {$round < 8} {incr round} {
+    set done 0
+    dict for {name arrivals} [clock_branch_arrivals] {
+      if {[clock_mean $arrivals] >= $target - $tolerance} {
+        continue
+      }
+      set head [$block findInst $name]
+      set pin [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]
+      set iterm [$head findITerm $pin]
+      set input [$iterm getNet]
+      set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+      set net [odb::dbNet_create $block ${prefix}_${count}_clock]
+      $net setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      lassign [clock_leaf_xy $head] x y
+      $buffer setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      incr count
+      incr done
+    }
+    estimate_parasitics -placement
+    lappend lines "round $round: $done heads delayed"
+    if {!$done} {
+      break
+    }
+  }
+  lappend lines "$count delay buffers"
   return $lines
 }

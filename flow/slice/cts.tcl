@@ -35,6 +35,13 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 set handle [open $reports/cts_leaves.txt w]
 puts $handle [join [clock_split_leaves 40 20 BUFx8_ASAP7_75t_L clkleaf] \n]
 close $handle
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set handle [open $reports/cts_heads.txt w]
+set lines [clock_tune_heads $::env(SLICE_TUNE_QUANTILE) $::env(SLICE_TUNE_TOLERANCE) BUFx2_ASAP7_75t_L clktune]
+puts $handle [join $lines \n]
+regexp {^target ([0-9.]+) ps} [lindex $lines 0] -> clock_tune_target
+close $handle
 set handle [open $reports/cts_macros.txt w]
 puts $handle [join [clock_attach_pins $detached] \n]
 # On the tree alone the register files came 413 to 601 ps against a register median of 416 ps at
@@ -45,6 +52,12 @@ close $handle
 estimate_parasitics -placement
 set handle [open $reports/cts_outliers.txt w]
 puts $handle [join [clock_rehang_outliers core_clk 20 clkfree] \n]
+close $handle
+# A moved register sees its gate's input plus a buffer, which can come before the gate's own
+# registers where the gate drives a subtree, so the heads are tuned once more.
+estimate_parasitics -placement
+set handle [open $reports/cts_heads_again.txt w]
+puts $handle [join [clock_tune_heads $::env(SLICE_TUNE_QUANTILE) $::env(SLICE_TUNE_TOLERANCE) BUFx2_ASAP7_75t_L clkretune $clock_tune_target] \n]
 close $handle
 puts "CTS [escape_stray_slashes] names with a stray slash escaped"
 
