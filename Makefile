@@ -272,9 +272,16 @@ include flow/top.mk
 # the end unless every one passed.
 SIGNOFF_DIR := build/signoff
 .PHONY: signoff signoff-threads signoff-slice signoff-top signoff-summary
+# The top's stages up to global route, about 3 GB, are built beside the slice's sign-off run, in a
+# make of their own that the recipe waits for. Its failure shows again where signoff-top needs them.
+# The inner make is called by name, not through $(MAKE), so that make -n prints this line and does not
+# run the sign-off.
 signoff-slice: $(SLICE_DIR)/9_final.gds
+	mkdir -p $(TOP_DIR)/logs; \
+	make -f $(firstword $(MAKEFILE_LIST)) --no-print-directory top-grt > $(TOP_DIR)/logs/beside_slice_signoff.log 2>&1 & top=$$!; \
 	status=0; signoff run signoff/kcc_slice.toml --record --out $(SIGNOFF_DIR)/kcc_slice > $(SLICE_DIR)/logs/signoff.log 2>&1 \
-	  || status=$$?; echo $$status > $(SLICE_DIR)/reports/signoff.status; tail -3 $(SLICE_DIR)/logs/signoff.log
+	  || status=$$?; echo $$status > $(SLICE_DIR)/reports/signoff.status; tail -3 $(SLICE_DIR)/logs/signoff.log; \
+	wait $$top || echo "top stages beside the slice's sign-off failed: $(TOP_DIR)/logs/beside_slice_signoff.log"
 signoff-top: $(TOP_DIR)/9_final.gds signoff-slice
 	status=0; signoff run signoff/kcc_top.toml --record --out $(SIGNOFF_DIR)/kcc_top > $(TOP_DIR)/logs/signoff.log 2>&1 \
 	  || status=$$?; echo $$status > $(TOP_DIR)/reports/signoff.status; tail -3 $(TOP_DIR)/logs/signoff.log

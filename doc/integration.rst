@@ -544,9 +544,26 @@ Hand-off views
 ``make handoff`` writes what the chip takes into ``build/handoff`` from the
 routed levels. It runs ``flow/top/handoff.tcl`` once for each corner, each
 in a session of its own, on the top's final database with the function
-SDC, leaving out its driving cell, which would otherwise be counted into
-every arc. Each session extracts the top and reads the parasitics back,
-and it fails if any loaded driver has none.
+SDC. Each session extracts the top and reads the parasitics back, and it
+fails if any loaded driver has none.
+
+The models are timed as sign-off times the top. ``write_timing_model``
+sets every derate aside, so the session writes the model twice: once on
+the plain delays, for the clock-to-output arcs, to which the chip's own
+derates then apply, and once on delays scaled by the SDC's derates through
+an SDF, for the setup and hold arcs, which no derate on the model cell
+reaches. The ports are driven by the SDC's driving cells while the model
+is written, and each cell's own delay is taken out of the arcs, since the
+chip's driver adds it again at the pin. A derate that cannot be carried
+into the model (on a clock or an instance) stops the hand-off.
+
+On the seventh pass's routed top, the models' port slacks came within
+1.7 ps of sign-off's at SS and FF in func mode, against 5 to 47 ps
+optimistic before. Output hold is the exception: the writer keeps only the
+late clock-to-output delay, so hold at the model's outputs reads up to
+25 ps (SS) and 13 ps (FF) optimistic. An early cell derate of 0.91 on the
+model instance, in place of 0.95, covers it on that top (at worst 1.1 ps
+optimistic and 32 ps pessimistic).
 
 .. list-table::
    :header-rows: 1
@@ -573,6 +590,11 @@ and it fails if any loaded driver has none.
        corner (18 files)
      - stand-alone constraints with the port budgets counted from the clock
        pin at that corner
+   * - ``kcc_top.bumps.csv``
+     - the bump map that ``flow/top/bumps.tcl`` wrote for the routed top
+   * - ``kcc_top.scan_chains.txt``, ``kcc_slice.scan_chains.txt``
+     - each level's scan chains in shift order, as stitched after the
+       clock tree
    * - ``MANIFEST.txt``
      - each file's checksum and source, and the commit it was written at
 
@@ -616,13 +638,7 @@ figure.
        others are argued to change no port behaviour that the
        specification defines.
 
-The hand-off itself has gaps that ``signoff/pending`` does not list yet:
-
-- On the seventh pass's routed top, the timing models with propagated
-  clocks gave port slacks 5 to 38 ps better than sign-off's (for example
-  event-lane input setup 374.1 against 336.0 ps at SS). The cause is not
-  yet traced; the model session leaves out the driving cell and perhaps the
-  derates.
-- The bump map (``bumps.csv`` and ``signoff/kcc_top.bumps.toml``) and the
-  scan chain files are not copied into ``build/handoff``, and the chip
-  needs both.
+The hand-off itself has one gap that ``signoff/pending`` does not list:
+the timing models come from the function SDC only, so shift and BIST
+timing inside the block is not in them, and their hold at the outputs is
+optimistic as given above.

@@ -396,6 +396,78 @@ and DRC counts from detailed route.
      - 0
      - 0
      -
+   * - *Eighth pass*
+     - slice
+     - clock tree
+     - -0.5
+     - -0.7
+     - 4.9
+     -
+     -
+     - 9,724
+   * - *Eighth pass*
+     - slice
+     - global route
+     - -19.1
+     - -59.4
+     - 7.4
+     - 0
+     -
+     -
+   * - *Eighth pass*
+     - slice
+     - detailed route, extracted
+     - -36.9
+     -
+     - -1.0
+     -
+     - 0
+     -
+   * - *Eighth pass*
+     - slice
+     - sign-off (after ECO)
+     - 6.4
+     - 0
+     - 0.2
+     -
+     - 0
+     -
+   * - *Ninth pass*
+     - slice, untuned tree
+     - clock tree
+     - -0.5
+     - -0.7
+     - 4.9
+     -
+     -
+     -
+   * - *Ninth pass*
+     - slice, untuned tree
+     - global route
+     - -25.6
+     - -187.1
+     - 7.3
+     - 0
+     -
+     -
+   * - *Ninth pass*
+     - slice, tuned heads (trial, 3 threads)
+     - global route
+     - -14.0
+     - -102.4
+     - 7.8
+     - 0
+     -
+     -
+   * - *Ninth pass*
+     - slice, tuned heads
+     - clock tree
+     - -0.3
+     - -0.3
+     - 6.0
+     -
+     -
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.
