@@ -193,9 +193,15 @@ run that covers the case.
        registers, through the slice pipeline in order with events.
      - ``apb``
 
-The four-state simulation, the scan shift simulation, the crossings check
-and sign-off IR named in the last column are not run yet, so the rows that
-rest on them are still open. Every bench run named there passes.
+The covering runs were last made together in the seventh pass (run record
+*Seventh full pass*), where every bench run named above passed in
+sign-off's bench and gatesim, four-state passed on the RTL and the final
+netlists, scan flush passed on every chain of both levels, sign-off's
+crossings and IR checks passed at both levels, and CI's floorplan check
+passed. That pass's slice missed sign-off's slack, so DR-11 and DR-12 were
+not met there; the eighth pass's slice met them at sign-off (setup +6.4 ps
+at SS, SLVT 14.8%, run record *Eighth pass*). The covering runs have not
+yet been made on a release run.
 
 Not checked by the reviews: the slice's logic power, the reserved event
 codes, and the routing of the macros' 640 read bits into the slice centre
