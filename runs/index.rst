@@ -468,6 +468,15 @@ and DRC counts from detailed route.
      -
      -
      -
+   * - *Ninth pass*
+     - slice, tuned heads
+     - global route
+     - -10.7
+     - -118.4
+     - -3.8
+     - 0
+     -
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.

@@ -20,6 +20,8 @@ The run
 | 17:42 | | a script meant to hold make signoff while the slice's sign-off ran, and to build the top's early stages beside it, took a sign-off run of the slice's bench (``--only``, another folder) for the slice's own run. It stopped make signoff and started a second make for the top, which began the slice's detailed route again on the same files |
 | 17:50 | | with two routers in memory, the kernel killed the first (signal 9, 35.4 GB peak, 108 minutes in, third iteration, 1,989 violations after the second against 2,221 in the eighth pass). No routed database was written, and the second make was stopped |
 | 18:05 | 6883fe5 | make signoff started again with the tuned tree; the stamps kept synthesis to placement |
+| 18:34 | | clock tree done (28.7 minutes) |
+| 18:56 | | global route done; detailed route started |
 
 The detailed route's log lost its middle when the second router opened it. The violation counts
 above were read from it before and after.
@@ -88,6 +90,17 @@ The trial was not routed. In the restarted run, at 12 threads, the clock-tree st
 | register arrivals at SS, placement estimates | 407.4 to 440.4 ps (33.0 ps), p1 to p99 410.6 to 435.1 ps | 376.6 to 448.0 ps (71.4 ps) |
 | branch means | 408.6 to 439.7 ps; free registers 413.7 to 440.2 ps | 380 to 434 ps; free 393 to 450 ps |
 | stage time | 28.7 minutes | 24.4 minutes |
+| global route, repair starts | setup -57.0 ps (561 endpoints) | -61.4 ps (544) |
+| global route, repaired | setup -10.7 ps (TNS -118.4 ps), hold -3.8 ps (TNS -47.3 ps), no overflow | -19.1 ps, +7.4 ps |
+
+The hold misses at global route are port paths, from cmd_op, cfg_ecn_shift and cfg_weight_shift to
+their edge registers. Their input delay counts from the reference register that sign-off's
+at_mean_arrival picks, whose early arrival at FF comes 59 ps before that of the capturing register.
+The repair took them to +8.0 ps on its own parasitics, and the stage's last estimate read -3.8 ps.
+The same paths read -8.6 ps on the eighth pass's database and -6.7 ps on this one with placement
+estimates (a scratch session), so the tuned tree did not cause them. Their hold buffers are already
+of the slowest flavour, so the routed ECO can only mend them through the capturing registers' clock
+leaves.
 
 Whether the spread holds at sign-off, with the routed clock wires, is for the rest of the run to
 show.
