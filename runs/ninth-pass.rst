@@ -2,7 +2,7 @@ Ninth pass
 ==========
 
 This pass was started as the release run: ``make NUM_THREADS=12 signoff`` on a fresh clone with an
-empty build folder, 2026-12-24. It did not finish in the session. One slice
+empty build folder, 2026-12-24. It had not finished when this record was written. One slice
 detailed route was lost to the kernel's out-of-memory killer, and the run was started again from
 the clock tree on a tree tuned for spread, the third attempt at the slice's 50 ps aim. The figures
 below are the flow's own (setup at SS, hold at FF, 5% derates), from the runs named. Nothing in this
@@ -22,6 +22,8 @@ The run
 | 18:05 | 6883fe5 | make signoff started again with the tuned tree; the stamps kept synthesis to placement |
 | 18:34 | | clock tree done (28.7 minutes) |
 | 18:56 | | global route done; detailed route started |
+| 20:12 | | detailed route: 23,504 violations after the first iteration and 2,858 after the second (eighth pass 22,928 and 2,696) |
+| 20:30 | | this record landed with the detailed route in its third iteration; the run goes on from its stamps |
 
 The detailed route's log lost its middle when the second router opened it. The violation counts
 above were read from it before and after.
