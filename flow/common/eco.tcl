@@ -132,11 +132,30 @@ proc eco_leaf_room {leaf hold_room setup_room {early 0}} {
       return 0
     }
     set max_paths [find_timing_paths -path_delay max $setup_side $register -group_path_count 1]
-    if {[llength $max_paths] > 0 && [get_property [lindex $max_paths 0] slack] < $setup_room} {
+    if {[llength $max_paths] > 0 && ![eco_setup_room [lindex $max_paths 0] $setup_room]} {
       return 0
     }
   }
   return 1
+}
+
+# Whether a setup path keeps room (ps) in the loaded corner. With ::eco_ss_room set, the corner is
+# FF and room is the FF slack that stands for ::eco_ss_room ps at SS on a path between registers. A
+# path from a port keeps its input delay at every corner, and only its own delay (from the port to
+# the endpoint) grows, 1.6 times, so it is judged by that delay: the FF proxy for a register path
+# barred every leaf behind the configuration registers, whose inputs take 667 ps of their 1111 ps
+# from outside, while their SS slack was about 300 ps (release run, cfg_ecn_shift[2]: 313.7 ps at
+# FF over 62 ps of its own).
+proc eco_setup_room {path room} {
+  # A query of a pin's arrival frees the path: everything is read off the path first.
+  set slack [get_property $path slack]
+  set start [get_property $path startpoint]
+  set arrival [sta::time_sta_ui [[$path path] arrival]]
+  if {![info exists ::eco_ss_room] || ![$start is_top_level_port]} {
+    return [expr {$slack >= $room}]
+  }
+  set port_arrival [expr {max([get_property $start arrival_max_rise], [get_property $start arrival_max_fall])}]
+  return [expr {$slack - 0.6 * ($arrival - $port_arrival) >= $::eco_ss_room}]
 }
 
 # One round of leaf swaps over work, a list of {register direction early}: each register's clock
@@ -233,7 +252,8 @@ switch $phase {
     # a faster flavour, or else the leaf of its launching register a slower one. The leaf's registers
     # must keep 8 ps of hold on the paths that the change shortens, and 450 ps of setup at FF on the
     # paths that it lengthens (a path with 450 ps at FF keeps about 50 ps at SS, where delays are 1.6
-    # times as long). A swap that leaves the worst hold lower is undone. The setup phase that follows
+    # times as long; a path from a port is judged by its own delay, eco_setup_room). A swap that leaves
+    # the worst hold lower is undone. The setup phase that follows
     # times every path at SS again. On the routed slice of the fourth pass this took hold from -4.8 to
     # -2.7 ps in the flow's timing (7 leaves); 15 ps of room, tried first, let no leaf change.
     set leaf_swaps 0
@@ -252,7 +272,9 @@ switch $phase {
           lappend work [list [get_full_name [$startpoint instance]] slower 0]
         }
       }
+      set ::eco_ss_room 50.0
       set done [eco_leaf_round $work min 8.0 450.0]
+      unset ::eco_ss_room
       incr leaf_swaps $done
       puts $handle [format "leaf round %d: %d clock leaves swapped, hold %s ps" $round $done [eco_worst min]]
       if {$done == 0} {
