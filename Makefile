@@ -423,7 +423,8 @@ test-handoff-sdc:
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # NETLIST SIMULATIONS
-# A flush of every scan chain, and a four-state reset run, on the final netlists by default.
+# A flush of every scan chain, a four-state reset run, and the TAP and memory BIST tests of the
+# testbench on both netlists together, on the final netlists by default.
 NETSIM_DIR := build/netsim
 NETSIM_SLICE_NETLIST ?= $(SLICE_DIR)/9_final.v
 NETSIM_SLICE_CHAINS ?= $(SLICE_DIR)/scan_chains_cts.txt
@@ -431,7 +432,10 @@ NETSIM_TOP_NETLIST ?= $(TOP_DIR)/9_final.v
 NETSIM_TOP_CHAINS ?= $(TOP_DIR)/scan_chains_cts.txt
 SCAN_SHIFT := python3 scripts/scan_shift/check.py --build-dir $(NETSIM_DIR)/scan
 FOUR_STATE := python3 scripts/four_state.py --build-dir $(NETSIM_DIR)/four_state
-.PHONY: slice-scan-shift top-scan-shift test-scan-shift four-state four-state-netlist test-four-state
+NETLIST_BENCH := python3 scripts/netlist_bench.py --build-dir $(NETSIM_DIR)/bench \
+  --netlist $(NETSIM_TOP_NETLIST) --slice-netlist $(NETSIM_SLICE_NETLIST)
+.PHONY: slice-scan-shift top-scan-shift test-scan-shift four-state four-state-netlist test-four-state \
+  netlist-bench test-netlist-bench
 slice-scan-shift:
 	$(SCAN_SHIFT) --netlist $(NETSIM_SLICE_NETLIST) --chains $(NETSIM_SLICE_CHAINS)
 top-scan-shift:
@@ -445,6 +449,10 @@ four-state-netlist:
 	$(FOUR_STATE) --netlist $(NETSIM_TOP_NETLIST) --slice-netlist $(NETSIM_SLICE_NETLIST)
 test-four-state:
 	$(FOUR_STATE) --cases tests/cases
+netlist-bench:
+	$(NETLIST_BENCH)
+test-netlist-bench:
+	$(NETLIST_BENCH) --cases tests/cases
 
 # MUTANT PROOFS
 # Survivors of sign-off's mutant runs proved to change no output of their module under the
