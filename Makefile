@@ -363,7 +363,7 @@ done
 endef
 
 .PHONY: handoff test-handoff-sdc
-handoff: $(TOP_DIR)/9_final.gds $(SLICE_DIR)/9_final.gds
+handoff: $(TOP_DIR)/9_final.gds $(SLICE_DIR)/9_final.gds $(TOP_DIR)/bumps.csv
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(call run_stage,$(TOP_DIR),handoff_TT,env $(HANDOFF_ENV) HANDOFF_CORNER=TT $(OPENROAD) flow/top/handoff.tcl)

@@ -193,15 +193,16 @@ run that covers the case.
        registers, through the slice pipeline in order with events.
      - ``apb``
 
-The covering runs were last made together in the seventh pass (run record
-*Seventh full pass*), where every bench run named above passed in
-sign-off's bench and gatesim, four-state passed on the RTL and the final
-netlists, scan flush passed on every chain of both levels, sign-off's
-crossings and IR checks passed at both levels, and CI's floorplan check
-passed. That pass's slice missed sign-off's slack, so DR-11 and DR-12 were
-not met there; the eighth pass's slice met them at sign-off (setup +6.4 ps
-at SS, SLVT 14.8%, run record *Eighth pass*). The covering runs have not
-yet been made on a release run.
+The covering runs were made together in the release run (run record *Tenth
+pass*). Every bench run named above passed in sign-off's bench and gatesim at
+both levels, four-state passed on the RTL and the final netlists, scan flush
+passed on every chain of both levels, the TAP and memory BIST runs passed on
+both final netlists together, and sign-off's crossings and IR checks passed
+at both levels. The slice met DR-11 and DR-12 at sign-off (setup +6.8 ps at
+SS, SLVT 14.8%). The top's sign-off failed its clocks check on clock-pin
+slew at five registers of the register block, which no review row covers
+and which ``signoff/pending`` lists. CI's floorplan check passed in
+the dry run of commit d9d81fa.
 
 Not checked by the reviews: the slice's logic power, the reserved event
 codes, and the routing of the macros' 640 read bits into the slice centre

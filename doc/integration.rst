@@ -621,22 +621,24 @@ figure.
    * - key
      - what is open
    * - ``full_signoff``
-     - ``make signoff`` on a clean checkout does not yet sign off, so the
-       views that ``make handoff`` writes today do not come from a
-       signed-off run.
-   * - ``kcc_slice:slack``
-     - The rebuilt slice misses sign-off's setup and hold slack through
-       skew in its own clock tree.
-   * - ``kcc_top:levels``
-     - The top passes its other checks and fails levels only, because the
-       slice it holds has not signed off.
-   * - ``slice_utilization``
-     - How the specification's slice utilization is read on the placed and
-       routed slice. It changes nothing at the block's edge.
+     - The release run signs the slice off, and the top fails one check, so
+       the views that ``make handoff`` writes come from a top that is not
+       signed off.
+   * - ``kcc_top:clocks``
+     - Five registers of the register block see 63.1 ps of clock-pin slew
+       at TT, over the 60 ps limit, on one leaf that reaches 108 um down the
+       west column. Timing at the ports is not affected.
+   * - ``top_eco_route``
+     - The top's routed hold ECO routes the whole top again (28.9 minutes
+       in the release run).
+   * - ``handoff_models``
+     - The top's timing models are optimistic for output hold, as given
+       above.
    * - ``mutant_survivors``
-     - The surviving mutants lie within the bars. One is proved and the
-       others are argued to change no port behaviour that the
-       specification defines.
+     - The surviving mutants lie within the bars. Nine are proved to change
+       no compared output (``make mutant-proof``); slice survivor 106 moves
+       a BIST run requested with idle lanes by 3 core cycles, a count the
+       specification does not fix.
 
 The hand-off itself has one gap that ``signoff/pending`` does not list:
 the timing models come from the function SDC only, so shift and BIST

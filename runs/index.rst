@@ -477,6 +477,69 @@ and DRC counts from detailed route.
      - 0
      -
      -
+   * - *Tenth pass*
+     - slice
+     - clock tree
+     - -0.3
+     - -0.3
+     - 6.0
+     -
+     -
+     -
+   * - *Tenth pass*
+     - slice
+     - global route
+     - -10.7
+     - -118.4
+     - -3.8
+     - 0
+     -
+     -
+   * - *Tenth pass*
+     - slice
+     - detailed route, extracted
+     - -50.6
+     -
+     - -3.1
+     -
+     - 0
+     -
+   * - *Tenth pass*
+     - slice
+     - sign-off (after ECO, second run)
+     - 6.8
+     - 0
+     - 0.9
+     -
+     - 0
+     - 9,724
+   * - *Tenth pass*
+     - top
+     - clock tree
+     - 1.2
+     - 0.0
+     - 7.6
+     -
+     -
+     -
+   * - *Tenth pass*
+     - top
+     - global route
+     - -24.2
+     - -24.2
+     - 7.7
+     - 0
+     -
+     -
+   * - *Tenth pass*
+     - top
+     - sign-off (after ECO)
+     - 57.6
+     - 0
+     - 4.2
+     -
+     - 0
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.

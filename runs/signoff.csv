@@ -1,30 +1,30 @@
 name,figure,value
 kcc_slice,bench_events_per_cycle,4
 kcc_slice,bench_latency_cycles,15
-kcc_slice,cell_area_um2,13106.7
+kcc_slice,cell_area_um2,13105.7
 kcc_slice,core_area_um2,29602.6
 kcc_slice,die_area_um2,29669.2
 kcc_slice,excepted_endpoints,0
 kcc_slice,exceptions,6
-kcc_slice,hold_slack_ns,0.00022
+kcc_slice,hold_slack_ns,0.000877
 kcc_slice,period_ns,1.111
-kcc_slice,power_mw,91.8121
-kcc_slice,setup_slack_ns,0.006402
+kcc_slice,power_mw,92.3794
+kcc_slice,setup_slack_ns,0.006765
 kcc_slice,synth_cells,79500
 kcc_slice,timed_endpoints,69603
-kcc_slice,wire_length_um,626335
+kcc_slice,wire_length_um,625914
 kcc_top,bench_events_per_cycle,4
 kcc_top,bench_latency_cycles,15
-kcc_top,cell_area_um2,2416.33
-kcc_top,core_area_um2,179261
-kcc_top,die_area_um2,181140
+kcc_top,cell_area_um2,2454.43
+kcc_top,core_area_um2,165238
+kcc_top,die_area_um2,167042
 kcc_top,excepted_endpoints,1848
 kcc_top,exceptions,40
-kcc_top,hold_slack_ns,0.004071
+kcc_top,hold_slack_ns,0.00419
 kcc_top,max_delays_ns,6
 kcc_top,period_ns,1.111
-kcc_top,power_mw,368.725
-kcc_top,setup_slack_ns,0.005642
+kcc_top,power_mw,384.919
+kcc_top,setup_slack_ns,0.057605
 kcc_top,synth_cells,10131
 kcc_top,timed_endpoints,22048
-kcc_top,wire_length_um,244307
+kcc_top,wire_length_um,251779

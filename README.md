@@ -9,17 +9,18 @@ of the hardened partition `kcc_slice`.
 
 ![kcc_top after detailed route](runs/kcc_top_route.png)
 
-**Not signed off.** The last slice that signed off is the eighth pass's
-(run record *Eighth pass*): **SIGNOFF PASS** with 28 checks, setup +6.4 ps at
-SS, hold +0.2 ps at FF, IR 0.33%, routed utilization 54.1%, built stage by
-stage at 12 threads. The top has not been routed on the new 500.544 x 333.72
-um outline. The ninth pass (run record *Ninth pass*) is `make signoff` as one
-command on a fresh clone at the pinned 12 threads. It lost one slice
-detailed route to the kernel's out-of-memory killer and was started again
-from the clock tree with the branch heads tuned for spread, which took the
-slice's register arrivals from 71.4 ps to 33.0 ps apart at the clock tree.
-It had not reached the slice's sign-off when this was written, so release
-1.0 is not declared.
+**Not signed off.** The release run (run record *Tenth pass*) is `make
+signoff` as one command on a fresh clone at the pinned 12 threads, from
+commit b0699b4, restarted once at the slice's ECO with commit a0d4cc6. The
+slice signs off: **SIGNOFF PASS**, setup +6.8 ps at SS, hold +0.9 ps at FF,
+clock spread 41.4 ps at SS, routed utilization 54.1%. The top fails one
+check, clocks: five registers of the register block sit on one clock leaf
+that reaches 108 um down the west column, and their clock pins see 63.1 ps
+of slew at TT against the 60 ps limit. Every other check at the top passes,
+levels included, with setup +57.6 ps and hold +4.2 ps. The fix is a split
+of that leaf at the top's clock tree, which reruns the top from its clock
+tree and has not been run yet. Release 1.0 is
+therefore not declared.
 
 **RTL freeze** is declared at the commit that adds run record *Sixth full
 pass*. Since then the RTL has changed once, for the ECN average's rounding
@@ -27,8 +28,8 @@ pass*. Since then the RTL has changed once, for the ECN average's rounding
 review finding or a failing test, and says which.
 
 Open items stay in `signoff/pending`, each with its figure: the one-command
-run, the top's levels check, the slice's clock spread, the top's routed hold
-ECO, the hand-off timing models' output hold and surviving mutant 106.
+run, the top's clock-pin slew, the top's routed hold ECO, the hand-off
+timing models' output hold and surviving mutant 106.
 
 ![kcc_slice after detailed route](runs/kcc_slice_route.png)
 
@@ -36,18 +37,19 @@ ECO, the hand-off timing models' output hold and surviving mutant 106.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | core_clk 900 MHz at SS, 0.63 V, 100 C | slice at sign-off setup +6.4 ps (SS), hold +0.2 ps (FF); top not yet timed on this outline (seventh pass, old outline: +5.6/+4.1 ps on a slice that missed) | run records *Eighth pass* and *Seventh full pass* |
+| clock | core_clk 900 MHz at SS, 0.63 V, 100 C | slice at sign-off setup +6.8 ps (SS), hold +0.9 ps (FF); top at sign-off +57.6 ps, +4.2 ps on the slice's views; flat timing FLATFIG | run record *Tenth pass* |
 | throughput | 4.0 events per cycle | 4.000 | bench run `workload` |
 | latency | at most 18 cycles | 15 | bench run `workload` |
-| slice size | 80,000 cells (planned size, corrected) | 79,500 synthesized | run record *Eighth pass* |
-| top size | about 15,000 own cells | 10,131 synthesized, 15,893 placed with taps, tree and repair | physical report, run record *Seventh full pass* |
-| slice utilization | 54% | 50.0% placed, 54.1% routed | floorplan check, physical report, run record *Eighth pass* |
-| channels | at most 12 um | 11.904 um | run record *Floorplan at the real slice size* |
-| outline | 3:2, long side north, at most 172,000 um2 | 500.544 x 333.720 um (1.4999), 167,041 um2; slice 29,669 um2 | top floorplan of the eighth pass |
-| SLVT share | at most 35% of cells | 14.8% in the ECO'd slice (eighth pass); 3.7% of the top's cells (seventh pass) | physical report, run records *Eighth pass* and *Seventh full pass* |
-| slice clock spread | 50 ps over the slice's registers at SS (the clock report's aim) | 66.8 ps of skew at sign-off in the eighth pass; 33.0 ps on placement estimates at the ninth pass's clock tree, not yet routed | run records *Eighth pass* and *Ninth pass* |
-| static IR | 3% per rail at 1.25 x peak, per slice instance | 0.49% at most (u_slice2, VSS): the top's grid 0.15% and the slice's own 0.35%; top at sign-off 0.76% (5.3 mV) from its bumps | IR for each instance, run record *Seventh full pass* |
-| routing, DRC, LVS, scan, sign-off | every level signs off | slice SIGNOFF PASS (eighth pass, stage by stage); top not routed on this outline; the one-command run of the ninth pass is not finished. Scan flush last passed on all 21 top chains and 4 slice chains in the seventh pass | run records *Eighth pass*, *Ninth pass* and *Seventh full pass* |
+| slice size | 80,000 cells (planned size, corrected) | 79,500 synthesized, 102,385 routed | run record *Tenth pass* |
+| top size | about 15,000 own cells | 10,131 synthesized, 15,864 placed with taps, tree and repair | physical report, run record *Tenth pass* |
+| slice utilization | 54% | 54.1% routed | physical report, run record *Tenth pass* |
+| channels | at most 12 um | 11.904 um | physical report, run record *Tenth pass* |
+| outline | 3:2, long side north, at most 172,000 um2 | 500.544 x 333.720 um (1.4999), 167,041 um2; slice 29,669 um2 | sign-off figures, run record *Tenth pass* |
+| SLVT share | at most 35% of cells | 14.8% of the slice's cells, 3.3% of the top's | physical report, run record *Tenth pass* |
+| slice clock spread | 50 ps over the slice's registers at SS (the clock report's aim) | 41.4 ps (371.0 to 412.5 ps), insertion 387.7 ps, on sign-off's SPEF | clock report, run record *Tenth pass* |
+| clock-pin slew | at most 60 ps at TT (sign-off's limit for ASAP7) | slice 28.2 ps; top 63.1 ps on 5 of 3,041 pins (open, `kcc_top:clocks`) | sign-off, run record *Tenth pass* |
+| static IR | 3% per rail at 1.25 x peak, per slice instance | IRFIG; top at sign-off 0.76% (5.3 mV) from its bumps | IR for each instance, run record *Tenth pass* |
+| routing, DRC, LVS, scan, sign-off | every level signs off | slice SIGNOFF PASS; top SIGNOFF FAIL on clocks alone (27 checks pass, levels among them); scan flush PASS on all 4 slice chains and 21 top chains; four-state PASS on RTL and final netlists; TAP and memory BIST PASS on both final netlists together (make netlist-bench) | run record *Tenth pass* |
 
 ## Building and testing
 
@@ -63,12 +65,24 @@ make top-ir-estimate
 make signoff        # both levels to GDS, sign-off runs and the project's own checks (outside CI)
 make handoff        # hand-off views in build/handoff, from the routed levels
 make mutant-proof   # proofs for surviving mutants, under the environment each states
+make netlist-bench  # TAP and memory BIST runs of the testbench on both final netlists together
 ```
 
 `make ci` is what `.ci/run` runs. It runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with the floorplan check and its failing cases, `signoff run
 --early` on both levels, and the mutant proofs with their failing cases.
+
+Memory BIST and the TAP are shown on the final netlists in two ways. Sign-off's
+gatesim runs every bench run on each level's netlist, the top's with the
+slices as RTL and the slice's inside an RTL top (24 and 22 items in the
+release run). `make netlist-bench` runs the four bench runs that drive only
+the TAP on the top's netlist with its four slice netlists, in Verilator:
+`tap` (IDCODE, BYPASS, MBIST from `MBIST_CTRL` with a stuck bit in slice 1's
+path register file 3, read back at bit 15 of `MBIST_STAT`), `mbist` (all 42
+macros, every fail bit clear), and `mbist_fail` with a stuck bit in slice 2's
+connection register file B (bit 31) and in health table 0 (bit 0). On the
+release run's netlists all four passed (`NETLIST BENCH PASS`).
 
 `make handoff` writes what chip integration takes: for `kcc_top` its GDS
 (the slices' inside), netlist, abstract LEF, timing models at SS, TT and FF
