@@ -320,4 +320,9 @@ spans on both slice edges and the west edge, the west column's fill
 (26%), the north strip's fill (9%), the distances from the lane pins and
 the register files to the slice centre, configuration setup into slice 3,
 the routing cuts inside the slice and the channels' vertical tracks. The
-covering runs named above are those of the first pass on this floorplan.
+covering runs named above were made in the release run (run record *Tenth
+pass*), and each passed: the top's port budgets and port skew at sign-off,
+flat timing in every mode at SS and FF, the slice's size, the top's setup in
+func and mbist, bench ``mbist``, global route without overflow at both
+levels, the CI floorplan check, the physical reports, LVS, sign-off IR and
+the own IR check for each instance.

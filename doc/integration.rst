@@ -192,6 +192,45 @@ and their figures come from the release run:
 - The own check ``ir-instances`` adds each instance's drop on the top grid
   to the slice's own drop and holds each to its share.
 
+In the release run (run record *Tenth pass*), at the power of the
+testbench's sustained run (``workload``), the drop for each instance was:
+
+.. list-table:: Static IR drop for each slice instance
+   :header-rows: 1
+
+   * - instance
+     - rail
+     - top grid
+     - slice's own
+     - total
+   * - ``u_slice0``
+     - VDD / VSS
+     - 0.150% / 0.121%
+     - 0.312% / 0.312%
+     - 0.462% / 0.433%
+   * - ``u_slice1``
+     - VDD / VSS
+     - 0.145% / 0.118%
+     - 0.312% / 0.312%
+     - 0.457% / 0.430%
+   * - ``u_slice2``
+     - VDD / VSS
+     - 0.131% / 0.111%
+     - 0.312% / 0.312%
+     - 0.443% / 0.422%
+   * - ``u_slice3``
+     - VDD / VSS
+     - 0.143% / 0.109%
+     - 0.312% / 0.312%
+     - 0.455% / 0.421%
+
+Every total is under the 2.4% share at peak power, so under 3% at 1.25
+times peak (0.58% at most when scaled). The slice's own figure is its
+sign-off's worst rail (VSS 0.31%, VDD 0.30%), taken for both. The top's
+sign-off read 0.76% on VSS at the health-table RAMs. The register files'
+and RAMs' power comes from their Liberty views only, so every figure that
+includes them is an estimate.
+
 Clocks and resets
 -----------------
 
@@ -457,7 +496,9 @@ The scan flops have only an inverted output, so every chain inverts from
 one flop to the next. The chain order is written by the flow after the
 clock tree (``scan_chains_cts.txt`` in each level's build), and
 ``make top-scan-shift`` simulates a flush of every chain on the final
-netlists. Chain lengths and the flush result come from the release run.
+netlists. In the release run (run record *Tenth pass*) the slice's four
+chains hold 2,704 flops each, the top's 21 chains run through the slices,
+and every chain flushed.
 
 TAP
 ~~~
@@ -511,6 +552,13 @@ TAP:
    The fail bits read 0 until then, and are valid once ``done`` is set.
 #. Shift a 0 into ``MBIST_CTRL``. ``done`` stays set until the request
    falls, and a new run needs the request low before it rises again.
+
+The procedure was simulated on the release run's final netlists, the top
+with four instances of the slice netlist and the macro models, driven only
+through the TAP (``make netlist-bench``). IDCODE and BYPASS read back, a
+clean run reached done on all 42 macros with every fail bit clear, and a
+stuck bit planted in slice 1's path register file 3, slice 2's connection
+register file B and health table 0 read back at exactly bits 15, 31 and 0.
 
 After done the block reruns the slice sweeps, the health clear and the
 notice sweep, and then reopens the lanes without waiting for the request

@@ -37,7 +37,7 @@ timing models' output hold and surviving mutant 106.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | core_clk 900 MHz at SS, 0.63 V, 100 C | slice at sign-off setup +6.8 ps (SS), hold +0.9 ps (FF); top at sign-off +57.6 ps, +4.2 ps on the slice's views; flat timing FLATFIG | run record *Tenth pass* |
+| clock | core_clk 900 MHz at SS, 0.63 V, 100 C | slice at sign-off setup +6.8 ps (SS), hold +0.9 ps (FF); top at sign-off +57.6 ps, +4.2 ps on the slice's views; flat timing of both netlists passes in every mode (setup +6.8 ps, hold +2.6 ps) | run record *Tenth pass* |
 | throughput | 4.0 events per cycle | 4.000 | bench run `workload` |
 | latency | at most 18 cycles | 15 | bench run `workload` |
 | slice size | 80,000 cells (planned size, corrected) | 79,500 synthesized, 102,385 routed | run record *Tenth pass* |
@@ -48,7 +48,7 @@ timing models' output hold and surviving mutant 106.
 | SLVT share | at most 35% of cells | 14.8% of the slice's cells, 3.3% of the top's | physical report, run record *Tenth pass* |
 | slice clock spread | 50 ps over the slice's registers at SS (the clock report's aim) | 41.4 ps (371.0 to 412.5 ps), insertion 387.7 ps, on sign-off's SPEF | clock report, run record *Tenth pass* |
 | clock-pin slew | at most 60 ps at TT (sign-off's limit for ASAP7) | slice 28.2 ps; top 63.1 ps on 5 of 3,041 pins (open, `kcc_top:clocks`) | sign-off, run record *Tenth pass* |
-| static IR | 3% per rail at 1.25 x peak, per slice instance | IRFIG; top at sign-off 0.76% (5.3 mV) from its bumps | IR for each instance, run record *Tenth pass* |
+| static IR | 3% per rail at 1.25 x peak, per slice instance | 0.462% at most (u_slice0, VDD): the top's grid 0.150% and the slice's own 0.312%, at peak power against the 2.4% that 3% at 1.25 x peak leaves; top at sign-off 0.76% (5.3 mV) from its bumps | IR for each instance, run record *Tenth pass* |
 | routing, DRC, LVS, scan, sign-off | every level signs off | slice SIGNOFF PASS; top SIGNOFF FAIL on clocks alone (27 checks pass, levels among them); scan flush PASS on all 4 slice chains and 21 top chains; four-state PASS on RTL and final netlists; TAP and memory BIST PASS on both final netlists together (make netlist-bench) | run record *Tenth pass* |
 
 ## Building and testing
