@@ -64,11 +64,29 @@ foreach inst $held {
 }
 # The stock trees of the TAP and APB clocks get the slice's leaf split (flow/common/clock_leaves.tcl):
 # on the routed top of the fourth pass, four tck clock pins were over 60 ps of slew (78.7 ps at
-# u_tap.dr_shift[0]), on leaves whose driver stood up to 76 um from its registers. The core clock's taps
-# and their trees are left as the trunk balance and its tune expect them.
+# u_tap.dr_shift[0]), on leaves whose driver stood up to 76 um from its registers. So do the trees
+# behind the core clock's gates: on the routed top of the tenth pass, five clock pins of the register
+# block's access address were at 63.1 ps at TT, on a gated leaf whose BUFx12 stood at the north end of
+# the west column, 88 to 108 um from them; threshold swaps of that leaf reached 61.7 ps only. The
+# core clock's taps and their own trees are left as the trunk balance and its tune expect them. The
+# gates hang on those trees, and the balance below measures every register under a tap, those behind
+# the new buffers included (trunk_region_arrival).
+# clock_split_leaves picks nets by the clock port at their root (clock_net_root). For this call a net
+# behind a core clock gate is given the root core_clk/gated, so that the taps' own trees stay out;
+# the shared procedures are left as the slice's tree was built with them.
+rename clock_net_root clock_net_root_plain
+proc clock_net_root {net} {
+  lassign [clock_net_root_plain $net] root gated
+  if {$root eq "core_clk" && $gated} {
+    set root core_clk/gated
+  }
+  return [list $root $gated]
+}
 set handle [open $reports/cts_leaves.txt w]
-puts $handle [join [clock_split_leaves 40 20 BUFx8_ASAP7_75t_L clkleaf {apb_clk tck}] \n]
+puts $handle [join [clock_split_leaves 40 20 BUFx8_ASAP7_75t_L clkleaf {apb_clk tck core_clk/gated}] \n]
 close $handle
+rename clock_net_root {}
+rename clock_net_root_plain clock_net_root
 set_propagated_clock [all_clocks]
 set handle [open $reports/cts_macros.txt w]
 set slice_latency [string trim [read [set latency_file [open $view_dir/kcc_slice_SS.latency]]]]
