@@ -302,6 +302,13 @@ signoff-summary:
 .NOTPARALLEL: signoff
 OWN_CHECKS := slice-scan-shift top-scan-shift four-state four-state-netlist slice-clock-report top-clock-report \
   slice-physical-report top-physical-report flat-sta ir-instances
+# $(call own_verdict,LOG) prints an own check's verdict line: its first FAIL line if it has one, else
+# its last PASS line (the clock reports and flat timing print one for each corner or mode, and their
+# logs end with a blank or a time line), else a line saying that it has none.
+own_verdict = verdicts=$$(grep -E '^[A-Z][A-Z -]* (PASS|FAIL)' $(1)); \
+  fail=$$(printf '%s\n' "$$verdicts" | grep -m1 ' FAIL'); \
+  pass=$$(printf '%s\n' "$$verdicts" | grep ' PASS' | tail -1); \
+  echo "$${fail:-$${pass:-no verdict line in $(1)}}"
 signoff-threads:
 	@[ "$(NUM_THREADS)" = "$(SIGNOFF_THREADS)" ] || \
 	  { echo "make signoff runs at $(SIGNOFF_THREADS) threads, not $(NUM_THREADS)"; exit 1; }
@@ -314,7 +321,7 @@ signoff: signoff-threads signoff-slice signoff-top
 	    top-clock-report) echo CLOCK_SPEF_DIR=$(SIGNOFF_DIR)/kcc_top/parasitics \
 	      TOP_CLOCK_ODB=$(SIGNOFF_DIR)/kcc_top/layout/final.odb;; esac); \
 	  $(MAKE) --no-print-directory $$check $$views > build/own/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  echo "$$check: $$(tail -1 build/own/$$check.log)"; \
+	  echo "$$check: $$($(call own_verdict,build/own/$$check.log))"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-summary; \
 	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
