@@ -199,10 +199,11 @@ both levels, four-state passed on the RTL and the final netlists, scan flush
 passed on every chain of both levels, the TAP and memory BIST runs passed on
 both final netlists together, and sign-off's crossings and IR checks passed
 at both levels. The slice met DR-11 and DR-12 at sign-off (setup +6.8 ps at
-SS, SLVT 14.8%). The top's sign-off failed its clocks check on clock-pin
-slew at five registers of the register block, which no review row covers
-and which ``signoff/pending`` lists. CI's floorplan check passed in
-the dry run of commit d9d81fa.
+SS, SLVT 14.8%). Both levels signed off (SIGNOFF PASS); the top's first
+build had failed its clocks check on clock-pin slew at five registers of the
+register block, which no review row covers, and the top built again from
+its clock tree passed it (40.0 ps at TT against 60 ps). CI's floorplan check
+passed in the dry run of commit d9d81fa.
 
 Not checked by the reviews: the slice's logic power, the reserved event
 codes, and the routing of the macros' 640 read bits into the slice centre
@@ -321,8 +322,12 @@ spans on both slice edges and the west edge, the west column's fill
 the register files to the slice centre, configuration setup into slice 3,
 the routing cuts inside the slice and the channels' vertical tracks. The
 covering runs named above were made in the release run (run record *Tenth
-pass*), and each passed: the top's port budgets and port skew at sign-off,
-flat timing in every mode at SS and FF, the slice's size, the top's setup in
-func and mbist, bench ``mbist``, global route without overflow at both
-levels, the CI floorplan check, the physical reports, LVS, sign-off IR and
-the own IR check for each instance.
+pass*), and each passed but one: the top's port budgets and port skew at
+sign-off, the slice's size, the top's setup in func and mbist, bench
+``mbist``, global route without overflow at both levels, the CI floorplan
+check, the physical reports, LVS, sign-off IR and the own IR check for each
+instance passed. Flat timing passed in every mode at SS and in shift at FF,
+and failed hold at FF in func and mbist by 0.2 ps on one path from the top
+into slice 0 (FR-1's row): the slice's timing views lack the derates, so the
+top's timing on those views reads that path 12.7 ps better than the flat netlists do.
+``signoff/pending`` lists it as ``flat_hold``.

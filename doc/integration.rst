@@ -553,7 +553,8 @@ TAP:
 #. Shift a 0 into ``MBIST_CTRL``. ``done`` stays set until the request
    falls, and a new run needs the request low before it rises again.
 
-The procedure was simulated on the release run's final netlists, the top
+The procedure was simulated on the release run's final netlists (the top
+as built again from its clock tree), the top
 with four instances of the slice netlist and the macro models, driven only
 through the TAP (``make netlist-bench``). IDCODE and BYPASS read back, a
 clean run reached done on all 42 macros with every fail bit clear, and a
@@ -669,15 +670,16 @@ figure.
    * - key
      - what is open
    * - ``full_signoff``
-     - The release run signs the slice off, and the top fails one check, so
-       the views that ``make handoff`` writes come from a top that is not
-       signed off.
-   * - ``kcc_top:clocks``
-     - Five registers of the register block see 63.1 ps of clock-pin slew
-       at TT, over the 60 ps limit, on one leaf that reaches 108 um down the
-       west column. Timing at the ports is not affected.
+     - Both levels pass sign-off in the release run, and every own check
+       but flat timing.
+   * - ``flat_hold``
+     - Flat timing of the top with its four slice netlists reads hold
+       -0.2 ps at FF on one path into slice 0. The slice's timing views
+       are written without the SDC's derates, so their hold and setup arcs
+       at the slice's inputs are short by about 5% of the paths behind
+       them; the top's timing on the slice's view reads +12.5 ps on that path.
    * - ``top_eco_route``
-     - The top's routed hold ECO routes the whole top again (28.9 minutes
+     - The top's routed hold ECO routes the whole top again (24.7 minutes
        in the release run).
    * - ``handoff_models``
      - The top's timing models are optimistic for output hold, as given
@@ -691,4 +693,5 @@ figure.
 The hand-off itself has one gap that ``signoff/pending`` does not list:
 the timing models come from the function SDC only, so shift and BIST
 timing inside the block is not in them, and their hold at the outputs is
-optimistic as given above.
+optimistic as given above. The slice's timing models in the hand-off are
+the views the top was built on, without derates (``flat_hold``).

@@ -540,6 +540,42 @@ and DRC counts from detailed route.
      -
      - 0
      -
+   * - *Tenth pass*
+     - top, built again
+     - clock tree
+     - 5.0
+     - 0.0
+     - 7.6
+     -
+     -
+     -
+   * - *Tenth pass*
+     - top, built again
+     - global route
+     - -21.7
+     - -21.7
+     - 7.7
+     - 0
+     -
+     -
+   * - *Tenth pass*
+     - top, built again
+     - sign-off (after ECO)
+     - 22.8
+     - 0
+     - 4.0
+     -
+     - 0
+     -
+   * - *Tenth pass*
+     - both, flat
+     - own flat timing on sign-off's SPEFs
+     - 6.8
+     - 0
+     - -0.2
+     -
+     -
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.

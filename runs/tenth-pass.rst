@@ -3,10 +3,12 @@ Tenth pass (release run)
 
 The ninth pass's build folder was lost with its machine before its run finished, so the run began
 again from nothing. This pass is the release run: ``make NUM_THREADS=12 signoff`` on a
-fresh clone of commit b0699b4 with an empty build folder, 2026-12-24 and 25, restarted once after the
-slice's first sign-off for a change to the ECO stage (commit a0d4cc6). Setup figures are at SS and
-hold at FF, with 5% derates, on the flow's own timing unless sign-off is named. Stage times are at
-the pinned 12 threads.
+fresh clone of commit b0699b4 with an empty build folder, 2026-12-24 and 25. It was restarted three
+times on the same build folder, each time from the stamps: after the slice's first sign-off for a
+change to the ECO stage (commit a0d4cc6), after the top's first sign-off for a change to the top's
+clock tree (commit 97d7f04), and after the top's second sign-off had failed only on a pending row
+left with nothing under it (commit e3d2dcb). Setup figures are at SS and hold at FF, with 5% derates,
+on the flow's own timing unless sign-off is named. Stage times are at the pinned 12 threads.
 
 The run
 -------
@@ -30,6 +32,18 @@ The run
 | 02:30 | fdb7b66 | make handoff started again with the bump map as a prerequisite, beside the last own checks |
 | 02:37 | | own checks done, every one PASS; make signoff ends with status 1 on the top's verdict |
 | 02:42 | | make handoff: HANDOFF PASS |
+| 03:11 | 97d7f04 | make signoff started again on the same build folder with the top's gated leaf split; the stamps kept the slice and the top up to placement, and the slice's sign-off ran again beside the top's clock tree and global route |
+| 03:12 | | top clock tree (132 s): 48 leaf buffers on 13 nets, 31 of them on 8 gated core_clk leaves; setup +5.0 ps, hold +7.6 ps |
+| 03:17 | | top global route (285 s): setup -21.7 ps, hold +7.7 ps, no overflow |
+| 03:38 | | slice sign-off: **SIGNOFF PASS**, the figures below |
+| 03:56 | | top detailed route: 0 violations in 24.3 minutes, 17.8 GB |
+| 04:23 | | top ECO, routed hold ECO (the whole top routed again, 24.7 minutes, 19.3 GB), final and GDS; the top's sign-off started |
+| 04:41 | | top sign-off stopped while its last checks ran: clocks had failed only because the pending row kcc_top:clocks had nothing left under it; every check finished by then passed |
+| 04:42 | e3d2dcb | that row taken out; make signoff started again: the slice's sign-off, then the top's, then the own checks |
+| 05:01 | | slice sign-off: **SIGNOFF PASS** |
+| 05:36 | | top sign-off: **SIGNOFF PASS**, 28 checks; the own checks started, and make handoff beside them at 05:38 |
+| 05:55 | | make handoff: HANDOFF PASS, 35 files, manifest naming commit e3d2dcb |
+| 06:10 | | own checks done: every one PASS but flat timing (hold -0.2 ps at FF on one path); make signoff ends with status 1 |
 
 Slice
 -----
@@ -107,8 +121,8 @@ The tuned branch heads add 488 buffers (466 and 22 in the two passes), and the h
 405. The ECO changes no cell count; after its swaps, 1,148 cells have another flavour than at detailed
 route.
 
-Top
----
+Top, first build
+----------------
 
 The top was built on this pass's slice views, beside the slice's second sign-off run:
 
@@ -147,36 +161,142 @@ the wire's. In a scratch session on sign-off's TT extraction, a faster flavour f
 took the worst pin to 61.7 ps, and for the buffer above it and the leaf's dummy load to 61.7 ps too,
 so no swap on the routed top closes it. The fix is at the clock tree: the top already splits the
 leaves of the APB and TAP trees whose registers stand far from their driver (clock_split_leaves, 40
-um), and the core clock's gated branches in the west column need the same; it has not been run yet, since it reruns the top from its clock tree (about 90 minutes with sign-off). The seventh
-pass's top, on the old outline with its 87 um west column, passed this check.
+um), and the core clock's gated branches in the west column need the same. The seventh pass's top,
+on the old outline with its 87 um west column, passed this check.
+
+Top, built again from its clock tree
+------------------------------------
+
+The top's clock tree now splits the leaves behind the core clock's gates as it splits the APB and
+TAP leaves: a leaf whose buffer stands more than 40 um from one of its registers gets a BUFx8 near
+each group of its registers, the groups at most 20 um across (flow/top/cts.tcl, commit 97d7f04). The
+core clock's taps and their own leaves are left out, as the trunk balance and its tune expect them;
+the balance that follows measures every register under a tap, those behind the new buffers
+included. The shared procedures are unchanged, so the slice's stamps kept it. Before the run, the
+split was tried in a scratch session on the first build's placed top, where it took 4 gated leaves
+into 13 buffers; in the run, on the tree built anew, it took 8 gated leaves into 31 buffers (the
+4 leaves of the access registers' gate, 77 to 111 um from their buffers, among them), and the APB
+and TAP trees 17 buffers on 5 leaves as before.
+
+| stage | this build | first build |
+|---|---|---|
+| clock tree, repaired | setup +5.0 ps, hold +7.6 ps; 48 leaf buffers on 13 nets | +1.2 ps, +7.6 ps; 17 on 5 |
+| global route, repaired | setup -21.7 ps, hold +7.7 ps, no overflow (M2 11.0%) | -24.2 ps, +7.7 ps |
+| detailed route | 0 violations in 24.3 minutes, 17.8 GB; 4,946, 554, 293, 1, 0 | 0 in 22.4 minutes, 17.9 GB |
+| ECO, trunk tune | 4 rounds: register arrivals 538.9 to 569.9 ps at SS | 539.2 to 571.0 ps |
+| ECO, hold phase | -8.1 to -0.1 ps (5 swaps, 3 clock leaves) | -4.3 to -2.5 ps |
+| ECO, setup phase | -51.0 to +24.1 ps (263 swaps); SLVT 3.2% of 15,876 cells | -61.2 to +53.9 ps |
+| routed hold ECO | 12 buffers in one round (scan inputs, wu_health_valid, u_ingress1.pin_valid), hold -8.2 to +4.0 ps on estimates; the whole top routed again: 0 violations in 24.7 minutes, 19.3 GB | 13 buffers, 28.9 minutes |
+
+Top sign-off, first run on this build: stopped at 04:41. Its clocks check had failed with one item,
+"nothing fails under the pending row kcc_top:clocks: remove the row", so the slew the row stood for
+was within its limit; every check finished by then passed. The row was taken out (commit e3d2dcb)
+and make signoff started again, which runs the slice's sign-off again before the top's.
+
+Slice sign-off, third run (05:01): **SIGNOFF PASS, 27 checks**, with the figures of the second run
+above (setup +6.8 ps, hold +0.9 ps; the same 14 figures in runs/signoff.csv).
+
+Top sign-off, second run (signoff run signoff/kcc_top.toml --record, runs/kcc_top_signoff.txt):
+**SIGNOFF PASS, 28 checks**, levels and goals among them:
+
+- slack 63 of 63: setup +22.8 ps at SS in func and mbist (u_slice3/reserved_event to
+  u_regs.reserved[3].count[14]; shift +187.2 ps), hold +4.0 ps at FF in every mode (TT: +229.1 ps
+  and +13.0 ps), timed on the slice's views;
+- clocks: clock-pin slew at TT 40.0 ps at most (u_regs.read_part1_q[16]), 0 of 3,041 pins over
+  60 ps; core_clk port skew 31.1, 29.7 and 39.9 ps at SS, TT and FF (limit 55.6 ps);
+- ir: VSS 0.76% (5.30 mV at u_health.u_table0.u_ram), VDD 0.72%, against 2%;
+- DRC (258 rules), LVS, routing (0 of 17,005 signal nets open), electrical, gatesim 24 of 24,
+  coverage (99.37% of lines, 97.27% of branches), mutants (93.3%; control 95%), goals (4 events a
+  cycle, 15 cycles, 167,041 um2).
+
+Power 384.9 mW, cell area 2,459.7 um2, wire length 251,440 um (runs/signoff.csv).
+
+Setup at the top fell from +57.6 ps to +22.8 ps. The worst path now runs from slice 3's
+reserved-event output along the south strip to the register block's counter for it, through eleven
+buffers of wire (sign-off's setup report for func at SS). Its capturing register hangs on an ungated
+leaf of tap S0, which the split leaves as it was; the ECO's setup phase ended at +24.1 ps on the
+flow's extraction, from -51.0 ps before it (first build: +53.9 ps from -61.2 ps).
 
 Own checks and hand-off
 -----------------------
 
-Run one by one after both sign-off runs, as make signoff's loop runs them (logs in build/own):
+Run one by one after both sign-off runs, as make signoff's loop runs them (logs in build/own); the
+figures are those after the last restart, on the top built again from its clock tree. On the first
+build every own check passed, flat timing with hold +2.6 ps at FF.
 
 | check | result |
 |---|---|
 | scan flush | PASS on 4 of 4 slice chains (2,704 flops each) and 21 of 21 top chains through the slices |
 | four-state | PASS on the RTL and on the final netlists |
 | slice clock report, sign-off's SPEF | PASS: register arrivals spread over 41.4 ps at SS (371.0 to 412.5 ps), 36.2 ps at TT, 34.5 ps at FF; insertion 387.7, 290.2 and 235.6 ps; port registers within 24.7 ps of the mean |
-| top clock report, sign-off's SPEF | PASS: core_clk port registers within 30.3, 28.7 and 39.0 ps of the mean (521.7, 389.4, 315.1 ps) at SS, TT and FF |
-| physical reports | PASS: slice 102,385 cells, SLVT 14.8%, utilization 54.1% (53 to 55%); top 15,864 cells, SLVT 3.3%, utilization 74.4%, pitch 116.16 um and channels 11.904 um |
-| flat timing, both netlists, sign-off's SPEFs | PASS in every mode: setup +6.8 ps at SS in func and mbist (shift +795.3 ps); hold +2.6 ps at FF in func and mbist, +8.5 ps in shift, +14.6 ps at SS |
+| top clock report, sign-off's SPEF | PASS: core_clk port registers within 31.1, 29.7 and 39.9 ps of the mean (521.0, 388.8, 314.6 ps) at SS, TT and FF |
+| physical reports | PASS: slice 102,385 cells, SLVT 14.8%, utilization 54.1% (53 to 55%); top 15,888 cells, SLVT 3.2%, utilization 74.4%, pitch 116.16 um and channels 11.904 um |
+| flat timing, both netlists, sign-off's SPEFs | **FAIL**: hold -0.2 ps at FF in func and mbist (TNS -0.2 ps, one endpoint); shift +9.0 ps at FF; at SS every mode passes, setup +6.8 ps in func and mbist (shift +797.0 ps), hold +13.7 ps; setup at FF +299.0 ps |
 | IR for each slice instance | PASS: 0.462% at most (u_slice0, VDD): the top's grid 0.150% and the slice's own 0.312%, against the 2.4% share at peak power |
 
-make netlist-bench, on the final netlists of this run (not one of make signoff's checks; run by hand
-beside the top's sign-off, at 3 jobs): NETLIST BENCH PASS, with tap, mbist and the two mbist_fail
-runs each BENCH PASS (107, 103, 44 and 41 s after a 696 s build). The run used the script just
-before its last edits, which changed comments and messages only; test-netlist-bench, with the
-script as committed, caught both cases.
+make signoff ended with status 1 ("own checks failed: flat-sta"); its summary now prints each own
+check's verdict line (commit e3d2dcb), where it printed a blank for the clock reports and flat timing.
 
-make handoff first stopped with "handoff: missing build/kcc_top/bumps.csv": make signoff never
-builds the bump map, and the hand-off copied it without asking for it. The target now depends on
-it. Run again at commit fdb7b66 on the same databases: HANDOFF PASS, 35 files in build/handoff with
-their manifest (GDS, netlists, abstracts, timing models at SS, TT and FF, parasitics with every
-loaded driver annotated, the bump map, both levels' scan chains, and 18 SDCs, one for each level, mode and
-corner). They come from a top that is not signed off (kcc_top:clocks).
+Flat hold at FF. The one endpoint is u_slice0/u_input.command_op[1], launched by the top's register
+cmd_op[1] behind a core clock gate in the west column (_15347_; clock at 281.9 ps), through its
+clock-to-output, the top's hold buffer and inverter (52.2 ps) and four hold buffers and the input
+buffer inside the slice (68.6 ps), and captured at 390.3 ps behind the slice's tune buffer clktune_15. The top's own
+timing of the same routed top, on the slice's FF view (a scratch session on sign-off's FF SPEF),
+reads the path to the slice's pin as +12.5 ps, with a hold arc of 183.4 ps at cmd_op[1]. Taking the
+flat path's figures, the arc should be 196.9 ps: the capture clock from the slice's pin at the late
+derate (260.5 ps), less the data path at the early derate (68.6 ps), plus the register's hold time
+(5.0 ps). Without the derates the same paths give 180.9 ps, near the view's figure. The slice views
+(flow/top/slice_views.tcl) are written by write_timing_model, which sets the SDC's derates aside, as
+the top's hand-off models found (flow/top/handoff.tcl writes its arcs from derated delays for that
+reason); the slice views have no such step. Every hold arc at a slice input is therefore short by
+about 5% of its clock and data paths, and the top's hold repair and sign-off trust it. The fix is to
+write the slice views' arcs from derated delays and rebuild the top from its slice views; it has not
+been run. The pending row flat_hold lists it.
+
+make netlist-bench, on the final netlists after the last top build (not one of make signoff's
+checks; run by hand beside the top's first sign-off run of that build, at 3 jobs): NETLIST BENCH
+PASS, with tap, mbist and the two mbist_fail runs each BENCH PASS (100, 94, 41 and 44 s after 252 s
+of verilating and 383 s of compiling). On the first build it passed too (107, 103, 44 and 41 s).
+
+make handoff, at commit e3d2dcb on the databases above, beside the own checks: HANDOFF PASS, 35
+files in build/handoff with their manifest naming that commit (GDS, netlists, abstracts, timing
+models at SS, TT and FF, parasitics with every loaded driver annotated, the bump map, both levels'
+scan chains, and 18 SDCs, one for each level, mode and corner). The slice's timing models among them
+are the views above, without derates. On the first build, make handoff had first stopped with
+"handoff: missing build/kcc_top/bumps.csv", as make signoff never builds the bump map; the target
+depends on it since commit fdb7b66.
+
+The top's routed hold ECO, incremental
+--------------------------------------
+
+The routed hold ECO still destroys every signal wire of the top and routes it again from its guides
+(24.7 minutes, 19.3 GB and 3 h 31 min of CPU time at 12 threads in this run). Two more attempts at
+routing only what changed were made beside the release run, on copies of its databases, at 3 and 4
+threads, with the stage's own buffer choice (13 buffers on the first build, 12 on the second, the
+same as in the run):
+
+1. Eighth pass: only the changed nets' wires destroyed, the fill taken out and placed again: 597 M1
+   and M2 spacing violations after the first iteration, at clock nets no buffer had touched, then
+   DRT-1231 at a register's D pin in the third.
+2. The fill left where it was: each fill cell is noted, taken out, the buffers legalized with every
+   other cell locked, and every noted fill cell that no buffer overlaps put back at its place; the
+   gaps round the buffers take new fill in a second session. On the first build's ECO database: 565
+   violations after the first iteration (M1 279, M2 276 metal spacing), 557 after the second, then
+   DRT-1231 at slice_ev_data[274]'s D pin. So the fill was not the cause. The router, given the second
+   build's routed top as detailed route wrote it, with nothing changed, read back 449 M1 and M2
+   spacing violations in one iteration (26.1 minutes at 3 threads). Of the 196 nets named in the
+   second attempt's report, 133 carry the tree builder's non-default rule on the second build's
+   routed top, which has 175 such nets (compared by name across the two builds); the rest were not
+   traced.
+3. Those 175 nets' wires destroyed too, on the second build's ECO database: 188, 8 and 0 violations
+   in three iterations (17.1, 16.6 and 0.5 minutes), 34.2 minutes at 4 threads, 14.9 GB, 2 h 11 min of
+   CPU time. The routed database was not checked by sign-off's DRC or LVS, nor timed, nor run at 12
+   threads.
+
+The third attempt is the first to end without violations. It is not in the flow
+(flow/common/eco_route.tcl, which only the top runs): its result has not been through sign-off, and
+a change to the stage reruns the top from its routed hold ECO. top_eco_route stays open with these
+figures; the trial scripts are not committed, and the three changes above are the whole of them.
 
 CI
 --
@@ -188,12 +308,12 @@ prerequisite, passed in 830 s.
 What this pass leaves
 ---------------------
 
-- kcc_top:clocks: five clock pins at 63.1 ps of slew at TT; the leaf split above is the next run.
-  Release 1.0 waits for it.
+- flat_hold: flat hold -0.2 ps at FF on one path into slice 0, from slice views written without
+  derates (above). Release 1.0 waits for the views' fix and a top rebuilt on them.
 - The slice's hold at FF is +0.9 ps at sign-off on the configuration inputs, whose capturing leaf
-  is now as fast as its flavours allow; flat timing reads +2.6 ps there.
-- top_eco_route, handoff_models and mutant survivor 106 stay as in run record *Ninth pass*.
+  is now as fast as its flavours allow.
+- top_eco_route: the third attempt routed without violations, not yet through sign-off.
+- handoff_models and mutant survivor 106 stay as in run record *Ninth pass*.
 - The global-route stage picks the port budgets' reference register from wire-free arrivals (above).
-- make signoff's closing summary prints each own check's last log line, which is blank for the
-  clock reports and flat timing, whose logs end with one verdict a corner; their logs in build/own
-  read PASS for every corner and mode.
+- The slice views' setup arcs lack the derates as their hold arcs do; flat timing at SS passes
+  (+6.8 ps, inside the slice), so no setup miss comes from it in this run.

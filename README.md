@@ -9,18 +9,24 @@ of the hardened partition `kcc_slice`.
 
 ![kcc_top after detailed route](runs/kcc_top_route.png)
 
-**Not signed off.** The release run (run record *Tenth pass*) is `make
-signoff` as one command on a fresh clone at the pinned 12 threads, from
-commit b0699b4, restarted once at the slice's ECO with commit a0d4cc6. The
-slice signs off: **SIGNOFF PASS**, setup +6.8 ps at SS, hold +0.9 ps at FF,
-clock spread 41.4 ps at SS, routed utilization 54.1%. The top fails one
-check, clocks: five registers of the register block sit on one clock leaf
-that reaches 108 um down the west column, and their clock pins see 63.1 ps
-of slew at TT against the 60 ps limit. Every other check at the top passes,
-levels included, with setup +57.6 ps and hold +4.2 ps. The fix is a split
-of that leaf at the top's clock tree, which reruns the top from its clock
-tree and has not been run yet. Release 1.0 is
-therefore not declared.
+**Both levels pass sign-off; release 1.0 is not declared.** The release
+run (run record *Tenth pass*) is `make signoff` as one command on a fresh
+clone at the pinned 12 threads, from commit b0699b4, restarted three times
+from its stamps on the same build folder: at the slice's ECO (commit
+a0d4cc6), at the top's clock tree (commit 97d7f04, a leaf split that took
+the top's clock-pin slew from 63.1 ps to 40.0 ps at TT), and at the sign-off
+runs (commit e3d2dcb, a pending row left empty). At commit e3d2dcb it gives
+**SIGNOFF PASS** on `kcc_slice` (27 checks: setup +6.8 ps at SS, hold +0.9
+ps at FF, clock spread 41.4 ps at SS, routed utilization 54.1%) and on
+`kcc_top` (28 checks, levels and goals among them: setup +22.8 ps, hold
++4.0 ps, IR 0.76%), and `make handoff` wrote the hand-off views from it
+(HANDOFF PASS, 35 files). Every one of the project's own checks passes but
+one: flat timing of the top with its four slice netlists reads hold -0.2 ps
+at FF on one path, from the top's register `cmd_op[1]` into slice 0, which
+the top's timing on the slice's timing view reads as +12.5 ps. The slice
+views are written without the SDC's 5% derates, so that input's hold arc is
+13.5 ps short. Until the views carry the derates and the top is rebuilt on
+them, the design is not signed off and release 1.0 waits.
 
 **RTL freeze** is declared at the commit that adds run record *Sixth full
 pass*. Since then the RTL has changed once, for the ECN average's rounding
@@ -28,8 +34,9 @@ pass*. Since then the RTL has changed once, for the ECN average's rounding
 review finding or a failing test, and says which.
 
 Open items stay in `signoff/pending`, each with its figure: the one-command
-run, the top's clock-pin slew, the top's routed hold ECO, the hand-off
-timing models' output hold and surviving mutant 106.
+run, the flat hold miss above, the top's routed hold ECO, which still routes
+the whole top again (three attempts at an incremental route, none kept yet),
+the hand-off timing models' output hold and surviving mutant 106.
 
 ![kcc_slice after detailed route](runs/kcc_slice_route.png)
 
@@ -37,19 +44,19 @@ timing models' output hold and surviving mutant 106.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | core_clk 900 MHz at SS, 0.63 V, 100 C | slice at sign-off setup +6.8 ps (SS), hold +0.9 ps (FF); top at sign-off +57.6 ps, +4.2 ps on the slice's views; flat timing of both netlists passes in every mode (setup +6.8 ps, hold +2.6 ps) | run record *Tenth pass* |
+| clock | core_clk 900 MHz at SS, 0.63 V, 100 C | slice at sign-off setup +6.8 ps (SS), hold +0.9 ps (FF); top at sign-off +22.8 ps, +4.0 ps on the slice's views; flat timing of both netlists: setup +6.8 ps at SS in every mode; hold at FF -0.2 ps in func and mbist on one path into slice 0 (open, `flat_hold`), +9.0 ps in shift | run record *Tenth pass* |
 | throughput | 4.0 events per cycle | 4.000 | bench run `workload` |
 | latency | at most 18 cycles | 15 | bench run `workload` |
 | slice size | 80,000 cells (planned size, corrected) | 79,500 synthesized, 102,385 routed | run record *Tenth pass* |
-| top size | about 15,000 own cells | 10,131 synthesized, 15,864 placed with taps, tree and repair | physical report, run record *Tenth pass* |
+| top size | about 15,000 own cells | 10,131 synthesized, 15,888 placed with taps, tree and repair | physical report, run record *Tenth pass* |
 | slice utilization | 54% | 54.1% routed | physical report, run record *Tenth pass* |
 | channels | at most 12 um | 11.904 um | physical report, run record *Tenth pass* |
 | outline | 3:2, long side north, at most 172,000 um2 | 500.544 x 333.720 um (1.4999), 167,041 um2; slice 29,669 um2 | sign-off figures, run record *Tenth pass* |
-| SLVT share | at most 35% of cells | 14.8% of the slice's cells, 3.3% of the top's | physical report, run record *Tenth pass* |
+| SLVT share | at most 35% of cells | 14.8% of the slice's cells, 3.2% of the top's | physical report, run record *Tenth pass* |
 | slice clock spread | 50 ps over the slice's registers at SS (the clock report's aim) | 41.4 ps (371.0 to 412.5 ps), insertion 387.7 ps, on sign-off's SPEF | clock report, run record *Tenth pass* |
-| clock-pin slew | at most 60 ps at TT (sign-off's limit for ASAP7) | slice 28.2 ps; top 63.1 ps on 5 of 3,041 pins (open, `kcc_top:clocks`) | sign-off, run record *Tenth pass* |
+| clock-pin slew | at most 60 ps at TT (sign-off's limit for ASAP7) | slice 28.2 ps; top 40.0 ps (0 of 3,041 pins over) | sign-off, run record *Tenth pass* |
 | static IR | 3% per rail at 1.25 x peak, per slice instance | 0.462% at most (u_slice0, VDD): the top's grid 0.150% and the slice's own 0.312%, at peak power against the 2.4% that 3% at 1.25 x peak leaves; top at sign-off 0.76% (5.3 mV) from its bumps | IR for each instance, run record *Tenth pass* |
-| routing, DRC, LVS, scan, sign-off | every level signs off | slice SIGNOFF PASS; top SIGNOFF FAIL on clocks alone (27 checks pass, levels among them); scan flush PASS on all 4 slice chains and 21 top chains; four-state PASS on RTL and final netlists; TAP and memory BIST PASS on both final netlists together (make netlist-bench) | run record *Tenth pass* |
+| routing, DRC, LVS, scan, sign-off | every level signs off | slice SIGNOFF PASS (27 checks); top SIGNOFF PASS (28 checks, levels among them); scan flush PASS on all 4 slice chains and 21 top chains; four-state PASS on RTL and final netlists; TAP and memory BIST PASS on both final netlists together (make netlist-bench) | run record *Tenth pass* |
 
 ## Building and testing
 
@@ -82,7 +89,8 @@ the TAP on the top's netlist with its four slice netlists, in Verilator:
 path register file 3, read back at bit 15 of `MBIST_STAT`), `mbist` (all 42
 macros, every fail bit clear), and `mbist_fail` with a stuck bit in slice 2's
 connection register file B (bit 31) and in health table 0 (bit 0). On the
-release run's netlists all four passed (`NETLIST BENCH PASS`).
+release run's final netlists (the top as built again from its clock tree)
+all four passed (`NETLIST BENCH PASS`).
 
 `make handoff` writes what chip integration takes: for `kcc_top` its GDS
 (the slices' inside), netlist, abstract LEF, timing models at SS, TT and FF
