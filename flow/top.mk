@@ -58,7 +58,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth
 
 # Slice views: one session for each corner, the abstract written from the typical one.
 $(TOP_DIR)/stamps/slice_views: $(TOP_SLICE_ODB) FORCE
-	@$(call content_stamp,$@,$(TOP_SLICE_ODB) $(SLICE_SDC) flow/top/slice_views.tcl flow/common/names.tcl scripts/annotation.tcl flow/common/kit.tcl,)
+	@$(call content_stamp,$@,$(TOP_SLICE_ODB) $(SLICE_SDC) flow/top/slice_views.tcl flow/common/timing_model.tcl flow/common/names.tcl scripts/annotation.tcl flow/common/kit.tcl,)
 $(TOP_VIEW_DIR)/kcc_slice.lef: $(TOP_DIR)/stamps/slice_views
 	$(call run_stage,$(TOP_DIR),slice_view_SS,env $(TOP_VIEW_ENV) SLICE_VIEW_CORNER=SS $(OPENROAD) flow/top/slice_views.tcl)
 	$(call run_stage,$(TOP_DIR),slice_view_FF,env $(TOP_VIEW_ENV) SLICE_VIEW_CORNER=FF $(OPENROAD) flow/top/slice_views.tcl)

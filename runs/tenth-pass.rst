@@ -248,10 +248,17 @@ derate (260.5 ps), less the data path at the early derate (68.6 ps), plus the re
 (5.0 ps). Without the derates the same paths give 180.9 ps, near the view's figure. The slice views
 (flow/top/slice_views.tcl) are written by write_timing_model, which sets the SDC's derates aside, as
 the top's hand-off models found (flow/top/handoff.tcl writes its arcs from derated delays for that
-reason); the slice views have no such step. Every hold arc at a slice input is therefore short by
-about 5% of its clock and data paths, and the top's hold repair and sign-off trust it. The fix is to
-write the slice views' arcs from derated delays and rebuild the top from its slice views; it has not
-been run. The pending row flat_hold lists it.
+reason); the slice views had no such step. Every hold arc at a slice input was therefore short by
+about 5% of its clock and data paths, and the top's hold repair and sign-off trusted it.
+
+The fix, made after the run: the hand-off's derated-arc steps moved to flow/common/timing_model.tcl,
+which flow/top/handoff.tcl and flow/top/slice_views.tcl both use. The slice views keep the SDC's
+derates in the timer, note them, and write their setup and hold arcs from derated delays. Checked in
+scratch sessions on this run's databases: the top's hand-off model at TT written with the moved steps
+is byte for byte the one make handoff wrote; the slice's FF view gives 198.9 ps at cmd_op[1] (fall;
+rise 192.2 ps) where it gave 183.4 ps, 2.0 ps above the flat paths' 196.9 ps, and its setup arc
+-144.8 ps where it gave -160.3 ps; its mean latency is unchanged (227.0 ps). The top has not been
+rebuilt on these views. The pending row flat_hold lists it.
 
 make netlist-bench, on the final netlists after the last top build (not one of make signoff's
 checks; run by hand beside the top's first sign-off run of that build, at 3 jobs): NETLIST BENCH

@@ -12,6 +12,10 @@ proc handoff_fail {message} {
   puts "HANDOFF FAIL $message"
   exit 1
 }
+proc model_fail {message} {
+  handoff_fail $message
+}
+source flow/common/timing_model.tcl
 
 # STAND-ALONE SDC, FIRST READING
 # With HANDOFF_MODE the session writes that mode's SDC for its corner and nothing else, since OpenSTA
@@ -174,57 +178,8 @@ rename set_timing_derate {}
 rename kit_set_timing_derate set_timing_derate
 
 # DERATES
-# Each factor is kept by delay kind, side and library cell, where "" stands for every cell.
-set derates {}
-foreach call $derate_calls {
-  set kinds {}
-  set side ""
-  set factor ""
-  set cells {}
-  foreach word $call {
-    if {$word in {-early -late}} {
-      set side [string range $word 1 end]
-    } elseif {$word eq "-cell_delay"} {
-      lappend kinds cell
-    } elseif {$word eq "-net_delay"} {
-      lappend kinds net
-    } elseif {[string is double -strict $word]} {
-      set factor $word
-    } elseif {[string match -* $word]} {
-      handoff_fail "set_timing_derate $call: $word is not carried into the model"
-    } else {
-      foreach object $word {
-        if {[sta::object_type $object] ne "LibertyCell"} {
-          handoff_fail "set_timing_derate $call: only library cells are carried into the model"
-        }
-        lappend cells [get_name $object]
-      }
-    }
-  }
-  if {$side eq "" || $factor eq "" || ([llength $cells] > 0 && $kinds ne "cell")} {
-    handoff_fail "set_timing_derate $call is not carried into the model"
-  }
-  if {[llength $kinds] == 0} {
-    set kinds {cell net}
-  }
-  if {[llength $cells] == 0} {
-    set cells [list ""]
-  }
-  foreach kind $kinds {
-    foreach cell $cells {
-      dict set derates $kind $side $cell $factor
-    }
-  }
-}
-
-proc derate_factor {kind side cell} {
-  foreach key [list $cell ""] {
-    if {[dict exists $::derates $kind $side $key]} {
-      return [dict get $::derates $kind $side $key]
-    }
-  }
-  return 1.0
-}
+# Kept for the model's setup and hold arcs (flow/common/timing_model.tcl).
+model_read_derates $derate_calls
 
 # PARASITICS
 # The extraction rules have one corner, so each session extracts the same wires. The timer counts
@@ -297,14 +252,10 @@ if {$corner ne "TT"} {
 }
 
 # VIEWS
-# write_timing_model sets every derate aside. The clock-to-output arcs are written from the plain
-# delays, and the integrator's derates apply to them in place as to any cell. No derate on the
-# model reaches its setup and hold arcs, so those are written again from sign-off's derated delays,
-# annotated through an SDF, and take the place of the plain ones.
+# The clock-to-output arcs come from the plain delays, the setup and hold arcs from sign-off's
+# derated ones (flow/common/timing_model.tcl).
 set model $handoff_dir/kcc_top_$corner.lib
-set plain_model $handoff_dir/kcc_top_$corner.plain.lib
-set derated_model $handoff_dir/kcc_top_$corner.derated.lib
-write_timing_model -library_name kcc_top_$corner -cell_name kcc_top $plain_model
+model_write_plain kcc_top_$corner kcc_top $model
 
 set clock_sources {}
 foreach clock [all_clocks] {
@@ -329,74 +280,10 @@ dict for {name port} $driven_ports {
 }
 puts "HANDOFF $corner driving cells taken out at [dict size $drive_delays] ports ([join $clock_delays {, }])"
 
-set plain_sdf $handoff_dir/kcc_top_$corner.plain.sdf
-set derated_sdf $handoff_dir/kcc_top_$corner.derated.sdf
-write_sdf -digits 4 -no_timestamp $plain_sdf
-set sdf_in [open $plain_sdf]
-set sdf_out [open $derated_sdf w]
-set cell ""
-set triple {\((-?[0-9.]+):(-?[0-9.]*):(-?[0-9.]+)\)}
-while {[gets $sdf_in line] >= 0} {
-  regexp {\(CELLTYPE "([^"]*)"\)} $line -> cell
-  if {[regexp {\((IOPATH|INTERCONNECT)\s} $line -> path]} {
-    set kind [expr {$path eq "IOPATH" ? "cell" : "net"}]
-    set early [derate_factor $kind early $cell]
-    set late [derate_factor $kind late $cell]
-    set scaled ""
-    set rest $line
-    while {[regexp -indices $triple $rest whole]} {
-      regexp $triple $rest -> least typical most
-      append scaled [string range $rest 0 [lindex $whole 0]-1] \
-        ([format %.4f [expr {$least * $early}]]:$typical:[format %.4f [expr {$most * $late}]])
-      set rest [string range $rest [lindex $whole 1]+1 end]
-    }
-    set line $scaled$rest
-  }
-  puts $sdf_out $line
-}
-close $sdf_in
-close $sdf_out
-
-# The writer gives some conditional arcs a COND that the reader does not match. Those arcs keep
-# the unconditional arc's delay, which moves a hold arc by up to 2 ps.
-suppress_message STA 191
-read_sdf $derated_sdf
-write_timing_model -library_name kcc_top_$corner -cell_name kcc_top $derated_model
-
 # MERGED MODEL
 # Timing groups are keyed by pin, related pin and type. Each group loses the delay of the driving
 # cells at its pins, late where the port's arrival makes the arc longer (clock-to-output, data into
 # setup, clock into hold) and early where it makes it shorter.
-proc liberty_groups {file} {
-  set handle [open $file]
-  set lines [split [string trimright [read $handle] \n] \n]
-  close $handle
-  set groups {}
-  set pin ""
-  set group {}
-  set depth 0
-  foreach line $lines {
-    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-    if {$depth == 0 && ![regexp {^\s*timing\(\)\s*\{} $line]} {
-      lappend groups {} $line
-      continue
-    }
-    lappend group $line
-    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-    if {$depth == 0} {
-      set text [join $group \n]
-      set group {}
-      set related ""
-      regexp {related_pin : "([^"]+)"} $text -> related
-      if {![regexp {timing_type : (\w+)} $text -> type]} {
-        handoff_fail "$file has a timing group of $pin without a type"
-      }
-      lappend groups [list $pin $related $type] $text
-    }
-  }
-  return $groups
-}
-
 proc drive_delay {port key} {
   if {[dict exists $::drive_delays $port]} {
     return [dict get $::drive_delays $port $key]
@@ -442,33 +329,8 @@ proc without_drive {key text} {
   return [join $lines \n]
 }
 
-set derated_checks {}
-foreach {key text} [liberty_groups $derated_model] {
-  if {[regexp {^(setup|hold|recovery|removal)_} [lindex $key 2]]} {
-    dict set derated_checks $key $text
-  }
-}
-set out [open $model w]
-set replaced 0
-foreach {key text} [liberty_groups $plain_model] {
-  if {[regexp {^(setup|hold|recovery|removal)_} [lindex $key 2]]} {
-    if {![dict exists $derated_checks $key]} {
-      handoff_fail "the derated model has no [lindex $key 2] arc of [lindex $key 0] against [lindex $key 1]"
-    }
-    set text [dict get $derated_checks $key]
-    incr replaced
-  }
-  if {$key ne ""} {
-    set text [without_drive $key $text]
-  }
-  puts $out $text
-}
-close $out
-if {$replaced != [dict size $derated_checks]} {
-  handoff_fail "the derated model has [dict size $derated_checks] checks and the plain one $replaced"
-}
+set replaced [model_write_derated kcc_top_$corner kcc_top $model without_drive]
 puts "HANDOFF $corner $replaced setup and hold arcs written from derated delays"
-file delete $plain_model $derated_model $plain_sdf $derated_sdf
 
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/kcc_top.lef

@@ -5,6 +5,11 @@ source $kit_dir/liberty_suppressions.tcl
 set view_dir $::env(SLICE_VIEW_DIR)
 set corner $::env(SLICE_VIEW_CORNER)
 file mkdir $view_dir
+proc model_fail {message} {
+  puts "SLICE VIEW FAIL $message"
+  exit 1
+}
+source flow/common/timing_model.tcl
 
 # PLACED SLICE, ONE CORNER
 # Each corner gets a session of its own. With several loaded, every view takes the slow clock-to-output.
@@ -13,12 +18,25 @@ foreach lib [concat [kit_libs $corner] $kit_macro_libs] {
   read_liberty $lib
 }
 
-# The clock port's driving cell would be counted into every arc of the model.
+# The clock port's driving cell would be counted into every arc of the model. The derates are set,
+# and noted for the model's setup and hold arcs, which write_timing_model would otherwise write
+# without them: on the release run's top, the hold arc at cmd_op[1] at FF read 183.4 ps where the
+# derated paths inside the slice give 196.9 ps, and flat timing found the hold miss that the top's
+# timing on the view did not (run record Tenth pass).
+set derate_calls {}
 rename set_driving_cell kit_set_driving_cell
+rename set_timing_derate kit_set_timing_derate
 proc set_driving_cell {args} {}
+proc set_timing_derate {args} {
+  lappend ::derate_calls $args
+  kit_set_timing_derate {*}$args
+}
 read_sdc $::env(SLICE_SDC)
 rename set_driving_cell {}
 rename kit_set_driving_cell set_driving_cell
+rename set_timing_derate {}
+rename kit_set_timing_derate set_timing_derate
+model_read_derates $derate_calls
 
 # A routed slice is extracted. A placed one gets placement estimates, and one from before placement
 # still gives the outline and pins, with wire-free arcs.
@@ -66,7 +84,11 @@ puts $latency_file [format %.1f [mean_clock_arrival core_clk]]
 close $latency_file
 
 # VIEWS
-write_timing_model -library_name kcc_slice_$corner -cell_name kcc_slice $view_dir/kcc_slice_$corner.lib
+# The clock-to-output arcs come from the plain delays, and the top's derates apply to them as to any
+# cell; the setup and hold arcs come from the derated delays (flow/common/timing_model.tcl).
+set model $view_dir/kcc_slice_$corner.lib
+model_write_plain kcc_slice_$corner kcc_slice $model
+puts "slice view $corner: [model_write_derated kcc_slice_$corner kcc_slice $model] setup and hold arcs written from derated delays"
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/kcc_slice.lef
 }

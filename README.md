@@ -24,9 +24,11 @@ ps at FF, clock spread 41.4 ps at SS, routed utilization 54.1%) and on
 one: flat timing of the top with its four slice netlists reads hold -0.2 ps
 at FF on one path, from the top's register `cmd_op[1]` into slice 0, which
 the top's timing on the slice's timing view reads as +12.5 ps. The slice
-views are written without the SDC's 5% derates, so that input's hold arc is
-13.5 ps short. Until the views carry the derates and the top is rebuilt on
-them, the design is not signed off and release 1.0 waits.
+views were written without the SDC's 5% derates, so that input's hold arc
+was 13.5 ps short. The views now carry them (a change after the run: on the
+release run's slice, the FF view's arc reads 198.9 ps where it read 183.4
+ps), but the top has not been rebuilt on them. Until it is, the design is
+not signed off and release 1.0 waits.
 
 **RTL freeze** is declared at the commit that adds run record *Sixth full
 pass*. Since then the RTL has changed once, for the ECN average's rounding
