@@ -203,7 +203,7 @@ SS, SLVT 14.8%). Both levels signed off (SIGNOFF PASS); the top's first
 build had failed its clocks check on clock-pin slew at five registers of the
 register block, which no review row covers, and the top built again from
 its clock tree passed it (40.0 ps at TT against 60 ps). CI's floorplan check
-passed in the dry run of commit d9d81fa.
+passed in the dry run of commit fbd85b8.
 
 Not checked by the reviews: the slice's logic power, the reserved event
 codes, and the routing of the macros' 640 read bits into the slice centre

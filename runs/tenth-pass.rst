@@ -258,7 +258,34 @@ scratch sessions on this run's databases: the top's hand-off model at TT written
 is byte for byte the one make handoff wrote; the slice's FF view gives 198.9 ps at cmd_op[1] (fall;
 rise 192.2 ps) where it gave 183.4 ps, 2.0 ps above the flat paths' 196.9 ps, and its setup arc
 -144.8 ps where it gave -160.3 ps; its mean latency is unchanged (227.0 ps). The top has not been
-rebuilt on these views. The pending row flat_hold lists it.
+rebuilt on these views in a make signoff run. The pending row flat_hold lists it.
+
+Trial of the fix on this run's slice. After the run, a scratch clone of commit fbd85b8 with its own
+build folder, whose kcc_slice folder is a link to this run's, rebuilt the top from its slice views at
+12 threads (make top-grt, then the GDS); the slice's stages were kept by their stamps:
+
+| stage | trial, derated views | this run's second build |
+|---|---|---|
+| clock tree, repaired | setup +1.3 ps, hold +8.1 ps | +5.0 ps, +7.6 ps |
+| global route, repaired | setup -4.9 ps, hold +8.1 ps, no overflow | -21.7 ps, +7.7 ps |
+| detailed route | 0 violations in 21.3 minutes, 17.6 GB | 24.3 minutes, 17.8 GB |
+| ECO, hold phase | -6.1 ps after 45 swaps | -0.1 ps after 5 swaps and 3 clock leaves |
+| ECO, setup phase | +5.0 ps (253 swaps); SLVT 3.4% of 16,010 cells | +24.1 ps |
+| routed hold ECO | 35 buffers, 32 of them at slice input pins; whole top routed again, 0 violations in 21.1 minutes, 19.4 GB | 12 buffers |
+
+The hold that the derate-free views hid shows at the slice's inputs: the routed hold ECO now buffers 32
+of them. signoff run signoff/kcc_top.toml (without --record, into the scratch build) gave 27 checks
+passing, among them slack (setup +8.9 ps at SS, u_regs.access_addr[7] to health_wdata[29]; hold +0.3
+ps at FF, health_group[2] to u_health.slot_group[2], both inside the top), clocks (clock-pin slew
+36.3 ps at TT), ir (VSS 0.68%), DRC, LVS, gatesim and mutants, and **SIGNOFF FAIL** on two checks
+that the scratch set-up explains: levels ("no run of its own has judged this GDS": the slice's
+sign-off report was this run's, reached through the link) and record (power 15.45 mW against the
+recorded 384.92 mW; neither the old nor the new slice views carry power groups, so the slices'
+share is taken to come through levels, which failed; this was not traced further). Flat timing of
+the trial's netlists on that run's SPEFs (make flat-sta, both corners): PASS in every mode and corner,
+hold +0.3 ps at FF in func and mbist at u_health.slot_group[2] (top to top, as sign-off read), +7.1
+ps in shift; setup +6.8 ps at SS. So the fix closes the flat miss on this slice, with both levels'
+hold margins at FF under 1 ps; a make signoff run at the fix's commit is still to be made.
 
 make netlist-bench, on the final netlists after the last top build (not one of make signoff's
 checks; run by hand beside the top's first sign-off run of that build, at 3 jobs): NETLIST BENCH
@@ -310,13 +337,18 @@ CI
 
 The CI dry run of commit d9d81fa on a fresh clone passed in 1,064 s, at 3 threads beside the top's
 routing. A second dry run, of commit fdb7b66, which adds make netlist-bench and the hand-off's bump-map
-prerequisite, passed in 830 s.
+prerequisite, passed in 830 s. After the top's second build, the dry run of commit 1231b93 (records)
+passed in 712 s, and that of commit fbd85b8, whose slice views CI writes from its placed slice with
+the derated arcs (368 setup and hold arcs a corner), passed in 836 s.
 
 What this pass leaves
 ---------------------
 
 - flat_hold: flat hold -0.2 ps at FF on one path into slice 0, from slice views written without
-  derates (above). Release 1.0 waits for the views' fix and a top rebuilt on them.
+  derates (above). The fix is committed (fbd85b8) and its trial passes flat timing; release 1.0 waits
+  for a make signoff run at that commit.
+- The derate-parsing stops in flow/common/timing_model.tcl (a derate the model cannot carry) have no
+  failing case of their own.
 - The slice's hold at FF is +0.9 ps at sign-off on the configuration inputs, whose capturing leaf
   is now as fast as its flavours allow.
 - top_eco_route: the third attempt routed without violations, not yet through sign-off.

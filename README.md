@@ -27,8 +27,10 @@ the top's timing on the slice's timing view reads as +12.5 ps. The slice
 views were written without the SDC's 5% derates, so that input's hold arc
 was 13.5 ps short. The views now carry them (a change after the run: on the
 release run's slice, the FF view's arc reads 198.9 ps where it read 183.4
-ps), but the top has not been rebuilt on them. Until it is, the design is
-not signed off and release 1.0 waits.
+ps), and a scratch rebuild of the top on them passed flat timing in every
+mode and corner (hold +0.3 ps at FF), but no make signoff run has been made
+at that commit. Until it is, the design is not signed off and release 1.0
+waits.
 
 **RTL freeze** is declared at the commit that adds run record *Sixth full
 pass*. Since then the RTL has changed once, for the ECN average's rounding
