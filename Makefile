@@ -261,7 +261,8 @@ ci-netsim: slice-place
 	$(MAKE) --no-print-directory four-state test-four-state
 	$(MAKE) --no-print-directory NETSIM_SLICE_NETLIST=$(SLICE_DIR)/4_scan.v \
 	  NETSIM_SLICE_CHAINS=$(SLICE_DIR)/scan_chains.txt slice-scan-shift
-ci: ci-lock ci-function-top ci-function-slice slice-ci ci-top-early ci-netsim mutant-proof test-mutant-proof
+ci: ci-lock ci-function-top ci-function-slice slice-ci ci-top-early ci-netsim mutant-proof test-mutant-proof \
+  test-timing-model
 
 # TOP LEVEL
 include flow/top.mk
@@ -582,6 +583,26 @@ flat-sta:
 	[ $$failed -eq 0 ]
 test-flat-sta:
 	@$(call run_cases,$(sort $(wildcard tests/cases/flat_*.env)),$(FLAT_ENV) $(call flat_spef,SS) CORNER=SS MODE=func,sta -no_init -no_splash -exit scripts/flat_sta.tcl)
+
+# DERATED TIMING MODELS
+# The steps of flow/common/timing_model.tcl on written inputs (scripts/timing_model_case.tcl): the
+# project's derates with a good pair of models must give the derated check arcs and keep the plain
+# clock-to-output arc, and each case under tests/cases/timing_model_*.env must stop on its line.
+TIMING_MODEL_OUT := $(PHYS_DIR)/timing_model
+.PHONY: test-timing-model
+test-timing-model:
+	@mkdir -p $(TIMING_MODEL_OUT) $(PHYS_LOG_DIR); log=$(PHYS_LOG_DIR)/timing_model_good.log; \
+	env MODEL_DERATES=tests/cases/timing_model_derates.tcl MODEL_PLAIN=tests/cases/timing_model_plain.lib \
+	  MODEL_DERATED=tests/cases/timing_model_derated.lib MODEL_OUT=$(TIMING_MODEL_OUT)/good.lib \
+	  $(OPENROAD) scripts/timing_model_case.tcl > $$log 2>&1 \
+	  && grep -qx 'TIMING MODEL PASS 2 check arcs from the derated model' $$log \
+	  && grep -qx 'derate cell early: 0.95' $$log && grep -qx 'derate cell late: 1.10' $$log \
+	  && grep -qx 'derate net late: 1.05' $$log \
+	  && grep -q 'values("105.0")' $(TIMING_MODEL_OUT)/good.lib && grep -q 'values("-85.0")' $(TIMING_MODEL_OUT)/good.lib \
+	  && grep -q 'values("50.0")' $(TIMING_MODEL_OUT)/good.lib && ! grep -q 'values("100.0")' $(TIMING_MODEL_OUT)/good.lib \
+	  || { echo "the good case did not give the derated model, see $$log"; exit 1; }; \
+	echo "tests/cases/timing_model_derates.tcl with the good models: derated check arcs written"
+	@$(call run_cases,$(sort $(wildcard tests/cases/timing_model_*.env)),MODEL_OUT=$(TIMING_MODEL_OUT)/case.lib,$(OPENROAD) scripts/timing_model_case.tcl)
 
 # IR DROP FOR EACH SLICE INSTANCE
 # The top grid's share is 2.0% of the supply and the slice's 0.4%.

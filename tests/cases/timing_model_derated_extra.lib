@@ -1,0 +1,41 @@
+/* Written for make test-timing-model: a derated model with a recovery arc that the plain one lacks. */
+library (case_lib) {
+  time_unit : "1ps";
+  cell (case_cell) {
+    pin("a") {
+      direction : input;
+      capacitance : 0.5;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("105.0");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("-85.0");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : recovery_rising;
+        rise_constraint(scalar) {
+          values("20.0");
+        }
+      }
+    }
+    pin("q") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) {
+          values("50.0");
+        }
+      }
+    }
+  }
+}

@@ -82,7 +82,11 @@ make netlist-bench  # TAP and memory BIST runs of the testbench on both final ne
 `make ci` is what `.ci/run` runs. It runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with the floorplan check and its failing cases, `signoff run
---early` on both levels, and the mutant proofs with their failing cases.
+--early` on both levels, the mutant proofs with their failing cases, and
+`make test-timing-model`: the derated timing-model steps, which the slice
+views and the hand-off models share, on a good pair of written models and on
+seven bad inputs (derates a model cannot carry, a missing or an extra check
+arc, a timing group without a type), each of which must stop the session.
 
 Memory BIST and the TAP are shown on the final netlists in two ways. Sign-off's
 gatesim runs every bench run on each level's netlist, the top's with the
