@@ -322,12 +322,14 @@ spans on both slice edges and the west edge, the west column's fill
 the register files to the slice centre, configuration setup into slice 3,
 the routing cuts inside the slice and the channels' vertical tracks. The
 covering runs named above were made in the release run (run record *Tenth
-pass*), and each passed but one: the top's port budgets and port skew at
-sign-off, the slice's size, the top's setup in func and mbist, bench
-``mbist``, global route without overflow at both levels, the CI floorplan
-check, the physical reports, LVS, sign-off IR and the own IR check for each
-instance passed. Flat timing passed in every mode at SS and in shift at FF,
-and failed hold at FF in func and mbist by 0.2 ps on one path from the top
-into slice 0 (FR-1's row): the slice's timing views lack the derates, so the
-top's timing on those views reads that path 12.7 ps better than the flat netlists do.
-``signoff/pending`` lists it as ``flat_hold``.
+pass*), and each passed: the top's port budgets and port skew at sign-off,
+the slice's size, the top's setup in func and mbist, bench ``mbist``,
+global route without overflow at both levels, the CI floorplan check, the
+physical reports, LVS, sign-off IR, the own IR check for each instance and
+flat timing in every mode and corner. Flat timing first failed hold at FF in
+func and mbist by 0.2 ps on one path from the top into slice 0 (FR-1's
+row): the slice's timing views lacked the derates, so the top's timing on
+those views read that path 12.7 ps better than the flat netlists did. With
+the views written from derated delays and the top built again on them, the
+release run's last restart reads hold +0.3 ps at FF in flat timing and in
+the top's sign-off.

@@ -554,7 +554,7 @@ TAP:
    falls, and a new run needs the request low before it rises again.
 
 The procedure was simulated on the release run's final netlists (the top
-as built again from its clock tree), the top
+as built again from the derated slice views), the top
 with four instances of the slice netlist and the macro models, driven only
 through the TAP (``make netlist-bench``). IDCODE and BYPASS read back, a
 clean run reached done on all 42 macros with every fail bit clear, and a
@@ -669,18 +669,12 @@ figure.
 
    * - key
      - what is open
-   * - ``full_signoff``
-     - Both levels pass sign-off in the release run, and every own check
-       but flat timing.
-   * - ``flat_hold``
-     - Flat timing of the top with its four slice netlists reads hold
-       -0.2 ps at FF on one path into slice 0. The slice's timing views
-       are written without the SDC's derates, so their hold and setup arcs
-       at the slice's inputs are short by about 5% of the paths behind
-       them; the top's timing on the slice's view reads +12.5 ps on that path.
    * - ``top_eco_route``
-     - The top's routed hold ECO routes the whole top again (24.7 minutes
-       in the release run).
+     - The top's routed hold ECO routes the whole top again (22.4 minutes
+       of routing in the release run). An incremental route of the
+       changed nets and the clock nets with a non-default rule routes
+       clean, but leaves one net at 320.5 ps of slew at SS against the
+       320 ps limit, which the whole-top route draws again.
    * - ``handoff_models``
      - The top's timing models are optimistic for output hold, as given
        above.
@@ -694,4 +688,5 @@ The hand-off itself has one gap that ``signoff/pending`` does not list:
 the timing models come from the function SDC only, so shift and BIST
 timing inside the block is not in them, and their hold at the outputs is
 optimistic as given above. The slice's timing models in the hand-off are
-the views the top was built on, without derates (``flat_hold``).
+the views the top was built and signed off on, with the SDC's derates in
+their setup and hold arcs.

@@ -576,6 +576,42 @@ and DRC counts from detailed route.
      -
      -
      -
+   * - *Tenth pass*
+     - top, on derated slice views
+     - clock tree
+     - 1.3
+     - 0.0
+     - 8.1
+     -
+     -
+     -
+   * - *Tenth pass*
+     - top, on derated slice views
+     - global route
+     - -4.9
+     - -4.9
+     - 8.1
+     - 0
+     -
+     -
+   * - *Tenth pass*
+     - top, on derated slice views
+     - sign-off (after ECO)
+     - 8.9
+     - 0
+     - 0.3
+     -
+     - 0
+     -
+   * - *Tenth pass*
+     - both, flat, top on derated views
+     - own flat timing on sign-off's SPEFs
+     - 6.8
+     - 0
+     - 0.3
+     -
+     -
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.

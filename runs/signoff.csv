@@ -15,16 +15,16 @@ kcc_slice,timed_endpoints,69603
 kcc_slice,wire_length_um,625914
 kcc_top,bench_events_per_cycle,4
 kcc_top,bench_latency_cycles,15
-kcc_top,cell_area_um2,2459.69
+kcc_top,cell_area_um2,2462.61
 kcc_top,core_area_um2,165238
 kcc_top,die_area_um2,167042
 kcc_top,excepted_endpoints,1848
 kcc_top,exceptions,40
-kcc_top,hold_slack_ns,0.003976
+kcc_top,hold_slack_ns,0.000284
 kcc_top,max_delays_ns,6
 kcc_top,period_ns,1.111
-kcc_top,power_mw,384.915
-kcc_top,setup_slack_ns,0.022767
+kcc_top,power_mw,384.967
+kcc_top,setup_slack_ns,0.008915
 kcc_top,synth_cells,10131
 kcc_top,timed_endpoints,22048
-kcc_top,wire_length_um,251444
+kcc_top,wire_length_um,250083

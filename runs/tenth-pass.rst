@@ -3,11 +3,13 @@ Tenth pass (release run)
 
 The ninth pass's build folder was lost with its machine before its run finished, so the run began
 again from nothing. This pass is the release run: ``make NUM_THREADS=12 signoff`` on a
-fresh clone of commit b0699b4 with an empty build folder, 2026-12-24 and 25. It was restarted three
+fresh clone of commit b0699b4 with an empty build folder, 2026-12-24 and 25. It was restarted four
 times on the same build folder, each time from the stamps: after the slice's first sign-off for a
 change to the ECO stage (commit a0d4cc6), after the top's first sign-off for a change to the top's
-clock tree (commit 97d7f04), and after the top's second sign-off had failed only on a pending row
-left with nothing under it (commit e3d2dcb). Setup figures are at SS and hold at FF, with 5% derates,
+clock tree (commit 97d7f04), after the top's second sign-off had failed only on a pending row
+left with nothing under it (commit e3d2dcb), and after flat timing had failed on the slice views'
+missing derates (commit 6dd01ab, which holds the fix of commit fbd85b8). The last make signoff, at
+commit 6dd01ab, gives SIGNOFF PASS on both levels and every own check passes. Setup figures are at SS and hold at FF, with 5% derates,
 on the flow's own timing unless sign-off is named. Stage times are at the pinned 12 threads.
 
 The run
@@ -44,6 +46,16 @@ The run
 | 05:36 | | top sign-off: **SIGNOFF PASS**, 28 checks; the own checks started, and make handoff beside them at 05:38 |
 | 05:55 | | make handoff: HANDOFF PASS, 35 files, manifest naming commit e3d2dcb |
 | 06:10 | | own checks done: every one PASS but flat timing (hold -0.2 ps at FF on one path); make signoff ends with status 1 |
+| 08:35 | 6dd01ab | make signoff started again on the same build folder, with the slice views written from derated delays; the stamps kept the slice to its GDS; its sign-off ran again beside the slice views and the top's stages to global route |
+| 08:53 | | top clock tree (152 s): setup +1.3 ps, hold +8.1 ps |
+| 08:57 | | top global route (240 s): setup -4.9 ps, hold +8.1 ps, no overflow |
+| 08:58 | | slice sign-off: **SIGNOFF PASS**, the figures above |
+| 09:26 | | top detailed route: 0 violations in 28.1 minutes, 17.6 GB |
+| 09:52 | | top ECO, routed hold ECO (35 buffers; the whole top routed again, 23.6 minutes, 19.7 GB), final and GDS; the top's sign-off started |
+| 10:26 | | top sign-off: **SIGNOFF PASS**, 28 checks; the own checks started, make handoff and make netlist-bench beside them |
+| 10:42 | | make handoff: HANDOFF PASS, 35 files, manifest naming commit 6dd01ab |
+| 10:45 | | make netlist-bench: NETLIST BENCH PASS |
+| 11:14 | | own checks done, every one PASS; make signoff ends without an error |
 
 Slice
 -----
@@ -300,6 +312,67 @@ are the views above, without derates. On the first build, make handoff had first
 "handoff: missing build/kcc_top/bumps.csv", as make signoff never builds the bump map; the target
 depends on it since commit fdb7b66.
 
+Top, built again from the derated slice views
+---------------------------------------------
+
+The fourth restart, at commit 6dd01ab (the slice views' fix, commit fbd85b8, and records): make
+signoff on the same build folder. The stamps kept the slice to its GDS; its sign-off ran again, as
+every make signoff runs it, and gave **SIGNOFF PASS, 27 checks** with the figures above. Beside it the
+slice views were written again, one session a corner, with 368 setup and hold arcs each from derated
+delays (130, 139 and 205 s), and the top was built again from its floorplan; its grid database came
+out the same and was kept. The top's stages repeated the trial's figures (above), as the same inputs
+at the same 12 threads should:
+
+| stage | this build (fourth restart) | second build (derate-free views) |
+|---|---|---|
+| clock tree, repaired (152 s) | setup +1.3 ps, hold +8.1 ps; 26 leaf buffers on 8 nets | +5.0 ps, +7.6 ps; 48 on 13 |
+| global route, repaired (240 s) | setup -4.9 ps, hold +8.1 ps, no overflow (M2 11.15%) | -21.7 ps, +7.7 ps |
+| detailed route | 0 violations in 28.1 minutes, 17.6 GB (beside a scratch sign-off DRC run); 4,676, 580, 381, 1, 0 | 24.3 minutes, 17.8 GB |
+| ECO, trunk tune | 4 rounds: register arrivals 534.6 to 569.6 ps at SS | 538.9 to 569.9 ps |
+| ECO, hold phase | -10.1 to -6.1 ps (45 swaps, 4 clock leaves) | -8.1 to -0.1 ps |
+| ECO, setup phase | +5.0 ps (253 swaps); SLVT 3.4% of 16,010 cells | +24.1 ps |
+| routed hold ECO | 35 buffers in one round, 32 of them at slice input pins, hold -6.1 to +4.1 ps on estimates; the whole top routed again: 0 violations in 23.6 minutes, 19.7 GB; 4,742, 568, 323, 6, 0 | 12 buffers, 24.7 minutes |
+
+The 32 buffers at slice inputs are the hold that the derate-free views hid; the second build had
+none there.
+
+Top sign-off (signoff run signoff/kcc_top.toml --record, 09:53 to 10:26): **SIGNOFF PASS, 28
+checks**, levels and goals among them:
+
+- slack 63 of 63: setup +8.9 ps at SS in func and mbist (u_regs.access_addr[7] to
+  health_wdata[29]; shift +268.1 ps, u_slice1/bist_fail[0] to u_tap.dr_shift[12]), hold +0.3 ps at
+  FF in every mode (health_group[2] to u_health.slot_group[2], top to top; TT +240.4 ps and
+  +12.9 ps; SS hold +21.9 ps), timed on the derated slice views;
+- clocks: clock-pin slew at TT 36.3 ps at most (u_regs.read_part2_q[8]), 0 of 3,041 pins over 60 ps;
+  core_clk port skew 25.1, 23.3 and 33.8 ps at SS, TT and FF (limit 55.6 ps);
+- ir: VSS 0.76% (5.30 mV at u_health.u_table0.u_ram), VDD 0.72% (5.04 mV), against 2%;
+- electrical: slew at SS 302.2 ps at most (_13472_/B) against 320 ps;
+- DRC (258 rules), LVS (0 of 17,165 nets open), routing (0 of 17,163 signal nets open), gatesim 24
+  of 24, coverage (99.37% of lines, 97.27% of branches), mutants (93.3%; control 95%), goals (4
+  events a cycle, 15 cycles, 167,041 um2).
+
+Power 385.0 mW, cell area 2,462.6 um2, wire length 250,083 um (runs/signoff.csv). Both levels' hold
+margins at FF are now under 1 ps (slice +0.9 ps, top +0.3 ps), and flat timing, which has no view
+between them, reads more (below).
+
+Own checks, fourth restart (make signoff's loop, logs in build/own, 10:26 to 11:14):
+
+| check | result |
+|---|---|
+| scan flush | PASS on 4 of 4 slice chains and 21 of 21 top chains through the slices |
+| four-state | PASS on the RTL and on the final netlists |
+| slice clock report, sign-off's SPEF | PASS: spread 41.4, 36.2 and 34.5 ps at SS, TT and FF; insertion 387.7, 290.2 and 235.6 ps (the slice was kept) |
+| top clock report, sign-off's SPEF | PASS: core_clk port registers within 25.1, 23.3 and 33.8 ps of the mean (516.6, 385.7, 312.5 ps) at SS, TT and FF |
+| physical reports | PASS: slice 102,385 cells, SLVT 14.8%, utilization 54.1%; top 16,045 cells, SLVT 3.4%, utilization 74.4%, pitch 116.16 um, channels 11.904 um |
+| flat timing, both netlists, sign-off's SPEFs | PASS in every mode and corner: at SS setup +6.8 ps in func and mbist (shift +778.0 ps), hold +21.8 ps (shift +27.6 ps); at FF hold +0.3 ps in func and mbist (health_group[2] to u_health.slot_group[2], top to top, as sign-off reads it), +7.1 ps in shift, setup +319.7 ps; every loaded driver annotated; 5 to 6 minutes a session |
+| IR for each slice instance | PASS: 0.462% at most (u_slice0, VDD): the top's grid 0.150% and the slice's own 0.312%, against the 2.4% share at peak power; VSS 0.433% at most |
+
+make netlist-bench on the final netlists of this build (run by hand beside the own checks; 283 s of
+verilating, 428 s of compiling): NETLIST BENCH PASS, with tap, mbist and the two mbist_fail runs each
+BENCH PASS (108, 94, 44 and 45 s). make handoff at commit 6dd01ab on these databases, beside the own
+checks: HANDOFF PASS, 35 files in build/handoff, among them the derated slice views the top was built
+and signed off on.
+
 The top's routed hold ECO, incremental
 --------------------------------------
 
@@ -327,10 +400,29 @@ same as in the run):
    CPU time. The routed database was not checked by sign-off's DRC or LVS, nor timed, nor run at 12
    threads.
 
-The third attempt is the first to end without violations. It is not in the flow
-(flow/common/eco_route.tcl, which only the top runs): its result has not been through sign-off, and
-a change to the stage reruns the top from its routed hold ECO. top_eco_route stays open with these
-figures; the trial scripts are not committed, and the three changes above are the whole of them.
+The third attempt is the first to end without violations. During the fourth restart its routed top
+(final and GDS by the flow's scripts, in a scratch folder) went through signoff run --only
+routing,drc,lvs in a scratch checkout: routing 5 of 5, LVS 7 of 7 and DRC 3 of 3 pass.
+
+4. The third attempt written as the flow's stage (flow/common/eco_route.tcl for the buffers, the fill
+   and the wires, a second session for the gaps' fill and the detailed route), run on a copy of the
+   fourth restart's ECO database at 4 threads beside the run's own routed hold ECO: the same 35
+   buffers; 136,777 fill cells put back and 19 under the buffers; 35 changed nets and 174 nets with
+   the non-default rule routed again: 198, 12, 21 and 0 violations in four iterations, 41.8 minutes,
+   15.2 GB, 2 h 32 min of CPU time, where the run's whole-top route took 22.4 minutes of routing and
+   3 h 14 min of CPU time at 12 threads. signoff run --only
+   placement,structure,equiv,parasitics,slack,clocks,routing,drc,lvs on its final database and GDS,
+   in a scratch checkout: 9 checks pass (setup +5.5 ps, hold +1.6 ps; DRC, LVS and routing clean),
+   and **electrical fails**: slew 320.5 ps at SS against 320 ps at two loads (_13472_/B,
+   _13438_/B) of net3008, a net of 77 loads driven by a BUFx6f. No buffer touched that net, so the
+   incremental route keeps its wires from the top's detailed route; the whole-top route draws it
+   again, and the run's sign-off reads 302.2 ps there.
+
+So the incremental route saves about a fifth of the stage's CPU time here, since each of its
+iterations still walks the whole die, and it leaves the detailed route's wires as they were, among
+them one at the slew limit that no stage before sign-off repairs on extracted wires (the ECO stage
+swaps flavours for hold and setup only). The flow keeps the whole-top route; the change is not
+committed. top_eco_route stays open with these four attempts.
 
 CI
 --
@@ -339,20 +431,22 @@ The CI dry run of commit d9d81fa on a fresh clone passed in 1,064 s, at 3 thread
 routing. A second dry run, of commit fdb7b66, which adds make netlist-bench and the hand-off's bump-map
 prerequisite, passed in 830 s. After the top's second build, the dry run of commit 1231b93 (records)
 passed in 712 s, and that of commit fbd85b8, whose slice views CI writes from its placed slice with
-the derated arcs (368 setup and hold arcs a corner), passed in 836 s.
+the derated arcs (368 setup and hold arcs a corner), passed in 836 s. The dry run of commit 1a166a0, which adds make
+test-timing-model to make ci, passed in 952 s beside the last restart's own checks.
 
 What this pass leaves
 ---------------------
 
-- flat_hold: flat hold -0.2 ps at FF on one path into slice 0, from slice views written without
-  derates (above). The fix is committed (fbd85b8) and its trial passes flat timing; release 1.0 waits
-  for a make signoff run at that commit.
-- The derate-parsing stops in flow/common/timing_model.tcl (a derate the model cannot carry) have no
-  failing case of their own.
-- The slice's hold at FF is +0.9 ps at sign-off on the configuration inputs, whose capturing leaf
-  is now as fast as its flavours allow.
-- top_eco_route: the third attempt routed without violations, not yet through sign-off.
+- The release run's last make signoff, at commit 6dd01ab, gives SIGNOFF PASS on both levels, and
+  every own check passes; the design is signed off, and release 1.0 is its build and hand-off.
+- Both levels' hold margins at FF are under 1 ps: the slice +0.9 ps at sign-off on the configuration
+  inputs, whose capturing leaf is now as fast as its flavours allow; the top +0.3 ps on
+  health_group[2] to u_health.slot_group[2], in sign-off and in flat timing alike.
+- top_eco_route: four attempts at an incremental routed hold ECO (above), none kept.
+- No stage after detailed route repairs slew on extracted wires: on this run's routed top, net3008
+  (77 loads, a BUFx6f) reads 320.5 ps at SS against 320 ps until the routed hold ECO draws it again
+  (302.2 ps at sign-off). The release run passes, but its slew margin there rests on the second route.
 - handoff_models and mutant survivor 106 stay as in run record *Ninth pass*.
 - The global-route stage picks the port budgets' reference register from wire-free arrivals (above).
-- The slice views' setup arcs lack the derates as their hold arcs do; flat timing at SS passes
-  (+6.8 ps, inside the slice), so no setup miss comes from it in this run.
+- The derate-parsing stops in flow/common/timing_model.tcl, listed here before without a failing
+  case, now have seven (make test-timing-model, in make ci, after the run).
