@@ -678,11 +678,15 @@ figure.
    * - ``handoff_models``
      - The top's timing models are optimistic for output hold, as given
        above.
-   * - ``mutant_survivors``
-     - The surviving mutants lie within the bars. Nine are proved to change
-       no compared output (``make mutant-proof``); slice survivor 106 moves
-       a BIST run requested with idle lanes by 3 core cycles, a count the
-       specification does not fix.
+
+The surviving mutants of sign-off's mutant runs lie within its bars (3 of
+50 at the top, 7 of 50 at the slice), and each is answered by
+``make mutant-proof``: nine are proved to change no compared output under
+the environment each states, and slice survivor 106, which lets ``drained``
+rise while the slice still offers a slot, is caught by a proof of the
+slice's port contract for ``drained`` (*Kalonji-CC interface*, section
+*Partition ports*),
+which the design keeps and the mutant breaks.
 
 The hand-off itself has one gap that ``signoff/pending`` does not list:
 the timing models come from the function SDC only, so shift and BIST

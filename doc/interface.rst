@@ -428,7 +428,8 @@ follow the top's lane rules.
    * - ``drained``
      - out
      - 1
-     - pipeline and every queue empty
+     - closed and empty: no slot offered (``ev_ready`` and ``cmd_ready``
+       low), the pipeline and every queue empty
    * - ``cfg_ai_gain``
      - in
      - 16

@@ -424,6 +424,30 @@ them one at the slew limit that no stage before sign-off repairs on extracted wi
 swaps flavours for hold and setup only). The flow keeps the whole-top route; the change is not
 committed. top_eco_route stays open with these four attempts.
 
+Slice survivor 106, answered by a port contract
+-----------------------------------------------
+
+Survivor 106 of the slice's mutant run sets the whole idle term of the input stage's drained flag to
+1, so that drained follows the credit counts alone. It cannot be proved equivalent, since it moves
+drained (run record *Ninth pass*), and the bench cannot see it without reaching inside the design.
+What it changes is the meaning of the port: with idle lanes the mutant's drained is high while the
+input stage still offers a slot, where the design raises drained only once the stage is closed. The
+interface's port table gave drained as "pipeline and every queue empty", which the mutant also keeps;
+it now gives what the RTL has always done and what a drain handshake needs, "closed and empty: no
+slot offered (ev_ready and cmd_ready low), the pipeline and every queue empty" (*Kalonji-CC
+interface*, section *Partition ports*). The RTL is unchanged.
+
+make mutant-proof now proves that contract on the input stage, whose drained, ev_ready and cmd_ready
+kcc_slice wires straight to its ports, with every input free, its reset among them: the check
+slice_106_drained_closed (scripts/mutant_proof/drained_closed_check.sv, PDR) proves it on the design
+in about a second. Its case tests/cases/mutant_proof_drained_open.txt plants survivor 106's change in
+the design and must end in a counterexample, and does ("rtl/kcc_slice_input.v breaks the contract").
+A case of a contract check changes the design itself, and the case stops with a check error if its
+text is not found once (seen on a written case with a wrong text). Sign-off's mutant run still counts
+106 among the slice's 7 survivors of 50, inside its bars; every survivor of both runs is now answered
+by a proof of equivalence or, for 106, by a contract that the design keeps and the mutant breaks. The
+pending row mutant_survivors is taken out.
+
 CI
 --
 
@@ -446,7 +470,7 @@ What this pass leaves
 - No stage after detailed route repairs slew on extracted wires: on this run's routed top, net3008
   (77 loads, a BUFx6f) reads 320.5 ps at SS against 320 ps until the routed hold ECO draws it again
   (302.2 ps at sign-off). The release run passes, but its slew margin there rests on the second route.
-- handoff_models and mutant survivor 106 stay as in run record *Ninth pass*.
+- handoff_models stays as in run record *Ninth pass*.
 - The global-route stage picks the port budgets' reference register from wire-free arrivals (above).
 - The derate-parsing stops in flow/common/timing_model.tcl, listed here before without a failing
   case, now have seven (make test-timing-model, in make ci, after the run).

@@ -252,6 +252,19 @@ PROOFS = {
         "top": "terms_hold_miter",
         "parameters": {"IDLE_COMPARE": "0"},
     },
+    "slice_106_drained_closed": {
+        "contract": "rtl/kcc_slice_input.v",
+        "survivor": "slice mutant run, survivor 106: rtl/kcc_slice_input.v:145, '~allowed & ~ev_ready & ~cmd_ready & "
+                    "~event_taken & ~command_taken' stuck at 1 in the logic of u_input.drained; not a proof of "
+                    "equivalence, since the mutant moves drained, but a port contract that the design holds and the "
+                    "mutant breaks: while drained is high the slice offers no slot (ev_ready and cmd_ready low)",
+        "environment": "none, every input of the input stage free, its reset among them",
+        "sources": ["rtl/kcc_slice_input.v"],
+        "edits": [],
+        "miter": "scripts/mutant_proof/drained_closed_check.sv",
+        "top": "drained_closed_check",
+        "parameters": {},
+    },
     "clock_gate_enable": {
         "lemma": True,
         "survivor": "none, a lemma: the clock gate cell model loads a register exactly on enable or test enable, "
@@ -380,6 +393,13 @@ def run_proof(name, proof, work, timeout):
     sources = []
     for source in proof["sources"] + [proof["miter"]] + (["scripts/mutant_proof/share_check.sv"] if proof.get("share") else []):
         text = read_source(source)
+        # A case of a contract check changes the design itself.
+        for edit in proof.get("design_edits", []):
+            if edit["file"] == source:
+                count = text.count(edit["original"])
+                if count != 1:
+                    raise CheckError("the text '%s' is found %d times in %s, not once" % (edit["original"], count, source))
+                text = text.replace(edit["original"], edit["mutant"])
         if proof.get("gates") == "enable":
             text = gates_as_enables(source, text)
         with open(os.path.join(work, os.path.basename(source)), "w") as handle:
@@ -417,10 +437,14 @@ def run_proof(name, proof, work, timeout):
     if status == "PASS" and result.returncode == 0:
         if proof.get("lemma"):
             return True, "proved: the lemma holds"
+        if proof.get("contract"):
+            return True, "proved: %s keeps the contract" % proof["contract"]
         return True, "proved: the mutant changes no compared output of %s" % held
     if status == "FAIL":
         if proof.get("lemma"):
             return False, "counterexample: the lemma fails (trace under %s)" % work
+        if proof.get("contract"):
+            return False, "counterexample: %s breaks the contract (trace under %s)" % (proof["contract"], work)
         return False, "counterexample: a compared output of %s differs (trace under %s)" % (held, work)
     return False, "no proof: sby returned %s (log %s)" % (status, os.path.join(work, "sby.log"))
 
@@ -484,6 +508,13 @@ def run_cases(options):
             if not proof.get("engine", "").startswith("smtbmc"):
                 raise CheckError("%s sets a depth for a proof that runs no induction" % case)
             proof["depth"] = fields["depth"]
+        if proof.get("contract") and ("original" in fields or "mutant" in fields):
+            if "original" not in fields or "mutant" not in fields:
+                raise CheckError("%s changes a contract check's design without both original and mutant" % case)
+            proof["design_edits"] = [{"file": proof["contract"], "original": fields["original"],
+                                      "mutant": fields["mutant"]}]
+            fields = dict(fields)
+            del fields["original"], fields["mutant"]
         for key in ("original", "mutant"):
             if key in fields:
                 if not proof["edits"]:

@@ -40,7 +40,7 @@ Open items stay in `signoff/pending`, each with its figure: the top's
 routed hold ECO, which still routes the whole top again (four attempts at an
 incremental route, none kept: the last routes clean but fails sign-off's
 slew limit by 0.5 ps on a net that it leaves as detailed route drew it), the
-hand-off timing models' output hold and surviving mutant 106. A weakness
+hand-off timing models' output hold. A weakness
 that the fourth attempt showed: no stage after detailed route repairs slew
 on extracted wires, and on the release run's routed top one net of 77
 loads reads 320.5 ps at SS against the 320 ps limit until the routed hold
@@ -79,7 +79,7 @@ make top-place      # top: slice views, synthesis, floorplan, pins, bumps, grid,
 make top-ir-estimate
 make signoff        # both levels to GDS, sign-off runs and the project's own checks (outside CI)
 make handoff        # hand-off views in build/handoff, from the routed levels
-make mutant-proof   # proofs for surviving mutants, under the environment each states
+make mutant-proof   # proofs for surviving mutants, under the environment each states, and the drained contract
 make netlist-bench  # TAP and memory BIST runs of the testbench on both final netlists together
 ```
 
