@@ -202,8 +202,11 @@ at both levels. The slice met DR-11 and DR-12 at sign-off (setup +6.8 ps at
 SS, SLVT 14.8%). Both levels signed off (SIGNOFF PASS); the top's first
 build had failed its clocks check on clock-pin slew at five registers of the
 register block, which no review row covers, and the top built again from
-its clock tree passed it (40.0 ps at TT against 60 ps). CI's floorplan check
-passed in the dry run of commit fbd85b8.
+its clock tree passed it (40.0 ps at TT against 60 ps). The release run's
+last restart, with the top built again on the derated slice views, passed
+every one of these again: both levels SIGNOFF PASS, the top's clock-pin
+slew 36.3 ps at TT. CI's floorplan check passed in the dry runs of commits
+fbd85b8 and 1a166a0.
 
 Not checked by the reviews: the slice's logic power, the reserved event
 codes, and the routing of the macros' 640 read bits into the slice centre
