@@ -56,6 +56,8 @@ The run
 | 10:42 | | make handoff: HANDOFF PASS, 35 files, manifest naming commit 6dd01ab |
 | 10:45 | | make netlist-bench: NETLIST BENCH PASS |
 | 11:14 | | own checks done, every one PASS; make signoff ends without an error |
+| 11:16 | 2f09422 | signoff run --release on both levels, on the same databases, each into a folder of its own (the records of this restart pulled into the clone first) |
+| 12:14 | | both **SIGNOFF PASS**: slice 28 checks, top 29, record among them |
 
 Slice
 -----
@@ -366,6 +368,13 @@ Own checks, fourth restart (make signoff's loop, logs in build/own, 10:26 to 11:
 | physical reports | PASS: slice 102,385 cells, SLVT 14.8%, utilization 54.1%; top 16,045 cells, SLVT 3.4%, utilization 74.4%, pitch 116.16 um, channels 11.904 um |
 | flat timing, both netlists, sign-off's SPEFs | PASS in every mode and corner: at SS setup +6.8 ps in func and mbist (shift +778.0 ps), hold +21.8 ps (shift +27.6 ps); at FF hold +0.3 ps in func and mbist (health_group[2] to u_health.slot_group[2], top to top, as sign-off reads it), +7.1 ps in shift, setup +319.7 ps; every loaded driver annotated; 5 to 6 minutes a session |
 | IR for each slice instance | PASS: 0.462% at most (u_slice0, VDD): the top's grid 0.150% and the slice's own 0.312%, against the 2.4% share at peak power; VSS 0.433% at most |
+
+Release bars. signoff run signoff/kcc_slice.toml --release and signoff run signoff/kcc_top.toml
+--release, on the same databases after the restart's records were committed (commit 2f09422, which
+changes records, pending rows and documents only), each into a folder of its own and side by side with
+a CI dry run: **SIGNOFF PASS** on both, the slice with 28 checks and the top with 29, where record,
+which --record leaves out, compares the run's figures with runs/signoff.csv (16 and 17 items within
+2%). The figures equal those of the --record runs.
 
 make netlist-bench on the final netlists of this build (run by hand beside the own checks; 283 s of
 verilating, 428 s of compiling): NETLIST BENCH PASS, with tap, mbist and the two mbist_fail runs each

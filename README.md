@@ -27,7 +27,10 @@ passes, flat timing of the top with its four slice netlists among them
 (hold +0.3 ps at FF, setup +6.8 ps at SS). Both levels' hold margins at FF
 are under 1 ps. `make handoff` wrote the hand-off views from that build
 (HANDOFF PASS, 35 files, manifest naming commit 6dd01ab), and `make
-netlist-bench` passed on its final netlists. **Release 1.0** is that build
+netlist-bench` passed on its final netlists. `signoff run --release` on
+that build, with the release bars and the figures compared with
+`runs/signoff.csv`, gives SIGNOFF PASS on both levels (28 and 29 checks).
+**Release 1.0** is that build
 and its hand-off: commit 6dd01ab for the flow, with the records of the run
 in the commits after it, which change tests, records and documents only.
 
