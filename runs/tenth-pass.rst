@@ -465,7 +465,9 @@ routing. A second dry run, of commit fdb7b66, which adds make netlist-bench and 
 prerequisite, passed in 830 s. After the top's second build, the dry run of commit 1231b93 (records)
 passed in 712 s, and that of commit fbd85b8, whose slice views CI writes from its placed slice with
 the derated arcs (368 setup and hold arcs a corner), passed in 836 s. The dry run of commit 1a166a0, which adds make
-test-timing-model to make ci, passed in 952 s beside the last restart's own checks.
+test-timing-model to make ci, passed in 952 s beside the last restart's own checks. That of commit
+7875388, which adds the drained contract to make mutant-proof, passed in 1,896 s beside both --release
+sign-off runs, and that of commit 7332854, run alone, in 917 s.
 
 What this pass leaves
 ---------------------
