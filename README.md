@@ -42,8 +42,11 @@ review finding or a failing test, and says which.
 Open items stay in `signoff/pending`, each with its figure: the top's
 routed hold ECO, which still routes the whole top again (four attempts at an
 incremental route, none kept: the last routes clean but fails sign-off's
-slew limit by 0.5 ps on a net that it leaves as detailed route drew it), the
-hand-off timing models' output hold. A weakness
+slew limit by 0.5 ps on a net that it leaves as detailed route drew it) and
+the hand-off timing models' output hold. Every surviving mutant of
+sign-off's mutant runs is answered by `make mutant-proof`: nine by proofs of
+equivalence, slice survivor 106 by a proof of the slice's `drained` port
+contract that the design keeps and the mutant breaks. A weakness
 that the fourth attempt showed: no stage after detailed route repairs slew
 on extracted wires, and on the release run's routed top one net of 77
 loads reads 320.5 ps at SS against the 320 ps limit until the routed hold
