@@ -49,16 +49,19 @@ module kcc_rf128x64 (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       compare_pending <= 1'b0;
-      bist_fail       <= 1'b0;
-    end else begin
+    else
       compare_pending <= bist_read_now;
-      if (bist_clear)
-        bist_fail <= 1'b0;
-      else if (compare_pending && (read_data != {64{expected_bit}}))
-        bist_fail <= 1'b1;
-    end
+  end
+
+  // Only bist_clear clears the fail bit, never the reset: the bit stays stable while done is still
+  // set in the TAP's clock domain. It is undefined from power-up until the first run's clear.
+  always @(posedge clk) begin
+    if (bist_clear)
+      bist_fail <= 1'b0;
+    else if (compare_pending && (read_data != {64{expected_bit}}))
+      bist_fail <= 1'b1;
   end
 
 endmodule

@@ -51,8 +51,10 @@ module kcc_sp256x64 (
 
   wire mismatch = |(rdata ^ {64{check_data}});
 
+  // Only bist_clear clears the fail bit, never the reset: the bit stays stable while done is still
+  // set in the TAP's clock domain. It is undefined from power-up until the first run's clear.
   always @(posedge clk) begin
-    if (!rst_n || bist_clear) begin
+    if (bist_clear) begin
       bist_fail <= 1'b0;
     end else if (check_valid && mismatch) begin
       bist_fail <= 1'b1;
