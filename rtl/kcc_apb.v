@@ -2,6 +2,7 @@
 module kcc_apb (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        rst_early_n,    // asynchronous assertion, ahead of rst_n
 
   input  wire        psel,
   input  wire        penable,
@@ -9,7 +10,7 @@ module kcc_apb (
   input  wire [11:0] paddr,
   input  wire [31:0] pwdata,
   output reg  [31:0] prdata,
-  output reg         pready,
+  output wire        pready,
   output reg         pslverr,
 
   output reg         req,
@@ -45,10 +46,13 @@ module kcc_apb (
   // ACCESS
   // The bus is latched in the setup phase, or in the access phase when the slave left reset
   // after the setup phase. A new request waits until the previous acknowledge has fallen.
+  // The early reset blocks the latch in the two edges before the synchronous reset acts, so an
+  // access set up in a short reset pulse is launched only once, after the reset.
   reg [1:0] state;
   reg [1:0] wait_count;
+  reg       ready_q;
 
-  wire latch_bus = (state == IDLE) & psel;
+  wire latch_bus = (state == IDLE) & psel & rst_early_n;
   wire refuse    = latch_bus & ~alive;
   wire launch    = latch_bus & alive & ~acknowledged;
 
@@ -81,14 +85,14 @@ module kcc_apb (
     if (!rst_n) begin
       state   <= IDLE;
       req     <= 1'b0;
-      pready  <= 1'b0;
+      ready_q <= 1'b0;
       pslverr <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           pslverr <= 1'b0;
           if (refuse) begin
-            pready  <= 1'b1;
+            ready_q <= 1'b1;
             pslverr <= 1'b1;
             state   <= COMPLETE;
           end else if (launch) begin
@@ -99,13 +103,13 @@ module kcc_apb (
         WAIT: begin
           if (answer) begin
             req     <= 1'b0;
-            pready  <= 1'b1;
+            ready_q <= 1'b1;
             pslverr <= acknowledged ? ack_err : 1'b1;
             state   <= COMPLETE;
           end
         end
         default: begin
-          pready  <= 1'b0;
+          ready_q <= 1'b0;
           pslverr <= 1'b0;
           state   <= IDLE;
         end
@@ -120,5 +124,8 @@ module kcc_apb (
       prdata <= acknowledged ? ack_rdata : 32'd0;
     end
   end
+
+  // The early reset takes pready low from the fall of apb_rst_n, before the synchronous reset acts.
+  assign pready = ready_q & rst_early_n;
 
 endmodule

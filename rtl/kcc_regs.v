@@ -13,6 +13,8 @@ module kcc_regs (
   output reg          core_alive,        // a request has been seen low since reset
 
   input  wire         ingress_open,
+  input  wire [3:0]   ingress_idle,
+  output reg  [3:0]   lane_hold,         // lane closed while a CONN_CMD for its slice waits
   input  wire         initialising,
   input  wire         mbist_busy,
 
@@ -291,6 +293,7 @@ module kcc_regs (
   wire [3:0] slice_select = 4'b0001 << conn_slice;
   wire       conn_taken   = |(cmd_valid & cmd_ready);
   wire       conn_answer  = |(rsp_valid & slice_select);
+  wire       lane_idle    = |(ingress_idle & slice_select);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -298,6 +301,7 @@ module kcc_regs (
       dropped      <= 1'b0;
       health_start <= 1'b0;
       cmd_valid    <= 4'd0;
+      lane_hold    <= 4'd0;
     end else begin
       health_start <= 1'b0;
       if (state != IDLE && state != RESPOND && !request) begin
@@ -315,7 +319,8 @@ module kcc_regs (
             health_start <= 1'b1;
             state        <= HEALTH_WAIT;
           end else if (conn_command && conn_valid) begin
-            state <= CONN_TAKE;
+            lane_hold <= 4'b0001 << access_wdata[9:8];
+            state     <= CONN_TAKE;
           end else begin
             state <= SETTLE;
           end
@@ -325,11 +330,14 @@ module kcc_regs (
             state <= SETTLE;
           end
         end
+        // The command waits until its lane has handed every accepted event to the slice, so it
+        // cannot overtake them. The lane stays closed until the slice has taken the command.
         CONN_TAKE: begin
           if (conn_taken) begin
             cmd_valid <= 4'd0;
+            lane_hold <= 4'd0;
             state     <= (cmd_op == 2'd1) ? SETTLE : CONN_READ;
-          end else if (ingress_open) begin
+          end else if (ingress_open && lane_idle) begin
             cmd_valid <= slice_select;
           end
         end

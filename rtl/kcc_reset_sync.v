@@ -3,7 +3,8 @@ module kcc_reset_sync (
   input  wire clk,
   input  wire rst_in_n,     // asynchronous, active low
   input  wire test_mode,
-  output wire rst_out_n     // synchronous, active low
+  output wire rst_out_n,    // synchronous, active low
+  output wire early_n       // low from the fall of rst_in_n, released two edges before rst_out_n
 );
 
   // ASYNCHRONOUS STAGE
@@ -22,6 +23,8 @@ module kcc_reset_sync (
   end
 
   wire released_or_bypass = test_mode ? rst_in_n : released;
+
+  assign early_n = released_or_bypass;
 
   // SYNCHRONOUS STAGE
   // Two ordinary flops make the assertion synchronous as well as the release.

@@ -59,19 +59,22 @@ module kcc_top (
   // RESETS
   wire core_reset_n;
   wire apb_reset_n;
+  wire apb_reset_early_n;
 
   kcc_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_reset_n)
+    .rst_out_n (core_reset_n),
+    .early_n   ()
   );
 
   kcc_reset_sync u_apb_reset_sync (
     .clk       (apb_clk),
     .rst_in_n  (apb_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (apb_reset_n)
+    .rst_out_n (apb_reset_n),
+    .early_n   (apb_reset_early_n)
   );
 
   // SLICE RESETS
@@ -86,6 +89,7 @@ module kcc_top (
   wire [307:0] slice_ev_data;
   wire [3:0]   slice_ev_ready;
   wire [3:0]   ingress_idle;
+  wire [3:0]   lane_hold;
   wire [3:0]   slice_wu_valid;
   wire [255:0] slice_wu_data;
   wire [3:0]   slice_wu_ready;
@@ -175,7 +179,7 @@ module kcc_top (
   kcc_ingress u_ingress0 (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
-    .open      (ingress_open),
+    .open      (ingress_open & ~lane_hold[0]),
     .ev_valid  (ev0_valid),
     .ev_data   (ev0_data[76:0]),
     .ev_ready  (ev0_ready),
@@ -188,7 +192,7 @@ module kcc_top (
   kcc_ingress u_ingress1 (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
-    .open      (ingress_open),
+    .open      (ingress_open & ~lane_hold[1]),
     .ev_valid  (ev1_valid),
     .ev_data   (ev1_data[76:0]),
     .ev_ready  (ev1_ready),
@@ -201,7 +205,7 @@ module kcc_top (
   kcc_ingress u_ingress2 (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
-    .open      (ingress_open),
+    .open      (ingress_open & ~lane_hold[2]),
     .ev_valid  (ev2_valid),
     .ev_data   (ev2_data[76:0]),
     .ev_ready  (ev2_ready),
@@ -214,7 +218,7 @@ module kcc_top (
   kcc_ingress u_ingress3 (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
-    .open      (ingress_open),
+    .open      (ingress_open & ~lane_hold[3]),
     .ev_valid  (ev3_valid),
     .ev_data   (ev3_data[76:0]),
     .ev_ready  (ev3_ready),
@@ -521,6 +525,7 @@ module kcc_top (
   kcc_apb u_apb (
     .clk        (apb_clk),
     .rst_n      (apb_reset_n),
+    .rst_early_n (apb_reset_early_n),
     .psel       (apb_psel),
     .penable    (apb_penable),
     .pwrite     (apb_pwrite),
@@ -551,6 +556,8 @@ module kcc_top (
     .apb_err           (apb_ack_err),
     .core_alive        (core_alive),
     .ingress_open      (ingress_open),
+    .ingress_idle      (ingress_idle),
+    .lane_hold         (lane_hold),
     .initialising      (~sweeps_done),
     .mbist_busy        (mbist_busy),
     .cfg_ai_gain       (cfg_ai_gain),
