@@ -9,7 +9,8 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Functional mode: no shift, the reset synchronizers in use, and the health-table macros owned by the engine.
 set_case_analysis 0 [get_ports scan_en]    ;# scan shift is off in functional mode
 set_case_analysis 0 [get_ports test_mode]  ;# reset synchronizers are in use, not bypassed
-# bist_active selects the BIST side of every macro port mux. The mbist mode times that side.
+# bist_active stays low in functional operation. Its own paths and the BIST side of every macro port mux are
+# timed in the mbist mode.
 set_case_analysis 0 [get_pins -of_objects [get_nets bist_active] -filter "direction == output"]
 
 # DERATES

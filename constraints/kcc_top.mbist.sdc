@@ -9,8 +9,8 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Memory BIST: functional clocks, with the BIST controller owning every macro port.
 set_case_analysis 0 [get_ports scan_en]    ;# scan shift is off while BIST runs
 set_case_analysis 0 [get_ports test_mode]  ;# reset synchronizers are in use, not bypassed
-# bist_active selects the BIST side of every macro port mux. The functional side is timed in the func mode.
-set_case_analysis 1 [get_pins -of_objects [get_nets bist_active] -filter "direction == output"]
+# bist_active is left free here, so its paths to the slices and to the health-table port muxes are timed in this
+# mode, with both sides of every mux.
 
 # DERATES
 set_timing_derate -early 0.95

@@ -208,6 +208,10 @@ proc eco_open {database corner with_spef} {
   }
   set ::clock_tree_built 1
   read_sdc $::env(STAGE_SDC)
+  # Nets held by case analysis in the mode's SDC are timed in another mode, and are repaired here too.
+  foreach net [expr {[info exists ::env(FREE_CASE_NETS)] ? $::env(FREE_CASE_NETS) : ""}] {
+    unset_case_analysis [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  }
   set_propagated_clock [all_clocks]
 }
 

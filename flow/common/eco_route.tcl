@@ -39,6 +39,9 @@ foreach corner {SS FF} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
+foreach net [expr {[info exists ::env(FREE_CASE_NETS)] ? $::env(FREE_CASE_NETS) : ""}] {
+  unset_case_analysis [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+}
 set_propagated_clock [all_clocks]
 if {[info exists ::env(RC_SCRIPT)]} {
   source $::env(RC_SCRIPT)
