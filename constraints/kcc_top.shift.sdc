@@ -75,8 +75,8 @@ set_output_delay {*}$outside -max 2000 [get_ports tap_tdo]
 set_output_delay {*}$outside -min 0 [get_ports tap_tdo]
 
 # RESETS
-# With the synchronizers bypassed, core_rst_n and apb_rst_n reach every synchronous reset of their domains. They
-# are bounded to half the shift period and have no hold. trst_n clears the TAP directly, as in function.
+# With the synchronizers bypassed, core_rst_n and apb_rst_n reach every synchronous reset of their domains, and
+# apb_rst_n also gates apb_pready. They are bounded to half the shift period and have no hold. trst_n clears the TAP directly, as in function.
 set shift_resets [get_ports {core_rst_n apb_rst_n}]
 set_max_delay 5000 -from $shift_resets           ;# asynchronous resets, bounded instead of timed against a clock
 set_false_path -hold -from $shift_resets         ;# asynchronous resets have no hold relation to any clock

@@ -303,8 +303,9 @@ without clock latency and cut its hold check, in every mode.
    * - ``mbist_done``, ``mbist_busy``
      - core_clk, tck
      - ``u_done_sync`` and ``u_busy_sync`` in ``kcc_tap``
-     - the 42 fail bits, stable while done is set and captured only once
-       the synchronized done is set
+     - the 42 fail bits, stable while done is set (only the start of a
+       run clears them) and captured only once the synchronized done is
+       set
 
 ``core_alive`` tells the APB side that the core domain has left reset and
 seen the request low. While it is low, an access completes at once with
@@ -320,7 +321,9 @@ asserts on the second clock edge after the pin falls and releases on the
 fourth edge after the pin rises at the earliest. The port flops close on
 the third edge (*Kalonji-CC interface*, section *Lanes*). Only the
 synchronous reset reaches the logic, so ``core_clk`` and ``apb_clk`` must
-run while their resets are held. In shift, ``test_mode`` bypasses both
+run while their resets are held. The APB slave also takes the
+asynchronously cleared stage, which blocks a new access and holds
+``apb_pready`` low from the fall of ``apb_rst_n``. In shift, ``test_mode`` bypasses both
 synchronizers. The slices' reset is registered once more beside each slice and
 again at the slice edge. ``trst_n`` clears the TAP controller, its
 instruction register and the BIST request directly, with no ``tck`` edge.
@@ -338,8 +341,8 @@ instruction register and the BIST request directly, with no ``tck`` edge.
        again. APB accesses complete with an error until the core reset
        synchronizer has released.
    * - ``apb_rst_n``
-     - The APB slave returns to idle with ``apb_pready`` low until the
-       reset ends. An access that had reached the core domain finishes
+     - The APB slave returns to idle with ``apb_pready`` low from the
+       fall of ``apb_rst_n``. An access that had reached the core domain finishes
        there once and its result is dropped. Lane traffic goes on.
    * - ``trst_n``
      - The TAP returns to Test-Logic-Reset with ``IDCODE`` and the BIST
@@ -416,7 +419,8 @@ so no outside delay is credited for hold. Every input is driven by
 ``tap_tdo`` leaves a flop on the falling edge of ``tck``, and its budget
 counts against the rising edge where the next device samples it. The
 resets have no outside budget, and their bound is on the path inside, from
-the pin to the flops it clears or to its synchronizer. The scan
+the pin to the flops it clears or to its synchronizer (in shift, from
+``apb_rst_n`` to ``apb_pready`` as well). The scan
 ports of the functional modes keep a budget because they still reach the
 first and leave the last flop of each chain. ``scan_en`` and ``test_mode``
 are constants in every mode, so no mode times a change of either.

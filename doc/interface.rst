@@ -93,7 +93,8 @@ Top ports
      - 1
      - tck
      - TAP output, changes on the falling edge; 0 outside Shift-IR and
-       Shift-DR, since the block has no output enable for a shared TDO line
+       Shift-DR from the first falling tck edge after ``trst_n`` or
+       power-up, since the block has no output enable for a shared TDO line
    * - ``test_mode``
      - in
      - 1
@@ -123,10 +124,12 @@ in event order, one for each send, ACK and loss event. Reserved events
 notices against updates, is free.
 
 Every ``ev<i>_ready`` is low from the third ``core_clk`` edge after
-``core_rst_n`` falls until the reset has been released, during the slice
-sweeps, the health clear and the
-notice sweep after each reset and after memory BIST, and while memory
-BIST runs. ``wu<i>_valid`` and ``wu_health_valid`` are low in reset, from the same
+``core_rst_n`` falls (at power-up, the third edge with ``core_rst_n``
+low) until the reset has been released, during the slice sweeps, the
+health clear and the notice sweep after each reset and after memory
+BIST, and while memory BIST runs. It is also low while a ``CONN_CMD``
+for slice i waits for the events that lane i has already accepted.
+``wu<i>_valid`` and ``wu_health_valid`` are low in reset, from the same
 edge. Only the synchronized reset reaches the logic, so a transfer in the
 two cycles before that edge completes normally.
 
@@ -140,8 +143,10 @@ stop every lane, through the drop report queues. Nothing is lost or
 reordered by backpressure.
 
 Throughput is one event a cycle on every lane at once while the weight
-lanes are ready. Latency from an event's transfer on ``ev<i>`` to its
-update's transfer on ``wu<i>``, with nothing held, is at most 18 cycles.
+lanes are ready, no drop report waits for the health engine and no
+``CONN_CMD`` is served. Latency from an event's transfer on ``ev<i>`` to
+its update's transfer on ``wu<i>``, with nothing held and no drop report
+waiting for the health engine, is at most 18 cycles.
 
 APB registers
 -------------
@@ -152,7 +157,8 @@ rises some 6 apb_clk cycles after the access phase starts. Accesses to
 health and connection commands complete only when the command has been
 served. An access to an unmapped address completes with
 ``apb_pslverr`` = 1, reads 0 and changes nothing. Writes to read-only
-registers are ignored without an error.
+registers are ignored without an error. Bits outside the listed fields
+read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +177,9 @@ registers are ignored without an error.
      - ``STATUS``
      - RO
      - 0x0000_0002
-     - [0] ingress open, [1] initialising, [2] memory BIST active
+     - [0] ingress open: 1 unless the lanes are closed for a reset, a
+       sweep or memory BIST, even while backpressure or a ``CONN_CMD``
+       stops a lane; [1] initialising; [2] memory BIST active
    * - 0x010
      - ``AI_GAIN``
      - RW
@@ -264,10 +272,10 @@ registers are ignored without an error.
 A write to ``HEALTH_CMD`` or ``CONN_CMD`` completes once the command has
 been served: a health read or write once the engine has written the
 word back, ``INIT`` once it has entered the slice pipeline, and a read
-once its word is in ``CONN_RDATA``. Register values reach the slices a
-few cycles after the write completes. An event already accepted by then
-may use the old or the new value, so software changes the configuration
-while the lanes are idle, or accepts either.
+once its word is in ``CONN_RDATA``. Register values reach the slices
+before the write completes. An event accepted before then may use the
+old or the new value of each field, and every later event uses the new
+values.
 
 The initialisation sweeps use the register values at the time, which are
 the reset values after a core reset. Software that wants other values
@@ -299,15 +307,17 @@ IEEE 1149.1 controller with a 4-bit instruction register, which captures
      - 0x9
      - 44 bits, capture only: [1:0] fail of the top macros (groups 0 to
        255, 256 to 511); [2+10s+q] fail of slice s path macro q (q 0 to 7)
-       and connection macros (q 8, 9); [42] done; [43] busy
+       and connection macros (q 8, 9); [42] done; [43] busy: 1 while a
+       test waits for the drain or runs the march, 0 once done is set or
+       the test is aborted
    * - ``BYPASS``
      - 0xF, and every other code
      - 1 bit, captures 0
 
 Memory BIST runs when the request is set to 1 and the controller has seen
 it low since the core reset. Done stays set until the request is cleared.
-Fail bits are cleared at the start of each run and are valid when done is
-set.
+Only the start of a run clears the fail bits, and they are valid when
+done is set.
 
 Where requests meet
 -------------------
@@ -325,20 +335,25 @@ Where requests meet
        command; the order between slices is free, and within a slice it
        is the report order
    * - APB health write and a drop report on one group
-     - served in arbitration order; the later one sees the earlier one's
-       result, nothing is lost, and a notice follows every change of the
-       down mask
+     - served in arbitration order; a report served after the write
+       updates the written word, and a write replaces the whole word, a
+       report served before it included; a notice follows every change
+       of the down mask
    * - APB health read and a drop report on one group
      - the read returns the word before or after the report, as the
        arbiter ordered them
    * - ``CONN_CMD`` and events on the same connection
      - the command takes the next input slot of its slice; events
-       accepted on the lane before it act before it, later ones after it
+       accepted on ``ev<i>`` before the setup phase of the ``CONN_CMD``
+       write act before the command, events accepted after the write
+       completes act after it, and those accepted during the access in
+       either order
    * - memory BIST request and traffic
      - events already accepted finish and send their updates; no event
        is accepted until BIST and the sweeps after it end; every
        connection then holds the initial state and every health word is
-       zero, with a zero-mask notice sent for each group
+       zero, with a zero-mask notice sent for each group; every register,
+       ``RESERVED_COUNT<s>`` included, keeps its value
 
 Resets
 ------
@@ -362,16 +377,18 @@ Resets
        ``core_rst_n`` falls is free, because the request and the reset
        cross between the clocks independently.
    * - ``apb_rst_n`` alone
-     - The APB slave returns to idle, with ``apb_pready`` low until the
-       reset ends. An access that had reached the core domain is
-       finished there once, and its result is dropped. Traffic on the
-       lanes goes on.
+     - The APB slave returns to idle, with ``apb_pready`` low from the
+       fall of ``apb_rst_n`` (at power-up, while it is low). An access
+       that had reached the core domain is finished there once, and its
+       result is dropped. Traffic on the lanes goes on.
    * - ``trst_n`` alone
      - The TAP returns to Test-Logic-Reset with ``IDCODE`` and clears the
        MBIST request, which aborts a running test. Traffic goes on unless
        a test was running.
 
-An access may start in the first apb_clk cycle after ``apb_rst_n`` ends.
+An access may start in the first apb_clk cycle after ``apb_rst_n`` ends,
+and is carried out once. It completes once the core has finished an
+access that the reset cut.
 After ``core_rst_n`` ends, accesses complete with an error until the core
 reset synchronizer has released, and then normally. Health commands wait
 until the clear and notice sweeps end.
@@ -416,7 +433,8 @@ follow the top's lane rules.
    * - ``open``
      - in
      - 1
-     - the top allows ingress
+     - the top allows ingress; ``ev_ready`` is low from the second
+       ``core_clk`` edge after ``open`` falls
    * - ``init_start``
      - in
      - 1
@@ -450,7 +468,8 @@ follow the top's lane rules.
      - in, in, in, out
      - 1, 2, 7, 1
      - connection command: op 1 ``INIT``, 2 ``READ_A``, 3 ``READ_B``;
-       ready when it has taken an input slot
+       ready when it has taken an input slot; ``ev_ready`` and
+       ``cmd_ready`` are never high in the same cycle
    * - ``rsp_valid``, ``rsp_data``
      - out
      - 1, 64
@@ -476,4 +495,4 @@ follow the top's lane rules.
      - out
      - 10
      - sticky fail bit of each macro: paths 0 to 7, then connection
-       words A and B
+       words A and B; a reset leaves it

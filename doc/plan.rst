@@ -347,7 +347,7 @@ Newton step, defined exactly as:
 #. ``RECIP(W) = min(2^24 - 1, y1 << (16 - n))`` when n <= 16, else
    ``y1 >> (n - 16)``.
 
-``RECIP(W)`` is within 0.2% of 2^32 / W over the whole range, the error being mostly the truncation of the last shift.
+``RECIP(W)`` is within 0.2% of 2^32 / W for W of 256 and more, the error being mostly the truncation of the last shift.
 
 The increase and the weights of an event use ``Rlag``, not the reciprocal
 of the connection's newest W. ``Rlag`` is the R stored by the newest
@@ -376,7 +376,11 @@ Commands
 
 Software reaches one connection through the ``CONN_CMD`` register. The
 command enters the slice pipeline as an event, in order with the lane's
-events, and advances the in-flight window.
+events, and advances the in-flight window. The top closes the command's
+lane when it decodes the write and offers the command to the slice only
+once the lane's pin register and skid buffer are empty, so no event
+accepted before the write can follow it. The lane opens again when the
+slice has taken the command.
 
 - ``INIT`` writes the initial state with the register values at the
   time, and sends a weight update with all weights 8, sequence 0 and the
@@ -456,8 +460,8 @@ Initialisation
 After reset, and on ``init_start`` from the top after memory BIST, the
 slice invalidates every in-flight window entry without writing it back,
 then writes the initial state to all 128 connections (128 cycles).
-``ev_ready`` stays low during the sweep and while the top holds ``open``
-low.
+``ev_ready`` stays low during the sweep, and from the second ``core_clk``
+edge after ``open`` falls for as long as the top holds it low.
 
 Choice of FWD_DEPTH
 ~~~~~~~~~~~~~~~~~~~
@@ -497,8 +501,9 @@ The engine serves, in round-robin order, the four slices' report queues
 and the APB health command. Each served request is a read in one cycle
 and a write in the next, so at most one every two cycles. A drop report
 sets the path's down flag and adds one to its count. An APB write stores
-the given word. When the down mask of a group changes, the engine sends a
-health notice (group, new down mask) on ``wu_health``. A held
+the given word. The engine sends a health notice (group, new down mask)
+on ``wu_health`` only when the down mask of a group changes, apart from
+the zero-mask notices after a clear. A held
 ``wu_health_ready`` stops the engine, then the report queues, then the
 slices' ingress, and nothing is lost.
 
@@ -557,8 +562,20 @@ setup and 10 ps for hold in every mode. Setup is signed off at SS
   through a reset synchronizer in its own domain (bypassed by
   ``test_mode``) and then two ordinary flops, so that assertion and
   release both follow a clock edge. Only that synchronous reset reaches
-  the logic and the clock-gate enables. ASAP7's scan flops have no reset
-  pin, so every other flop has a synchronous reset or none.
+  the logic and the clock-gate enables, apart from the APB slave's early
+  reset below. ASAP7's scan flops have no reset pin, so every other flop
+  has a synchronous reset or none.
+- The APB slave also takes the asynchronously cleared stage of its
+  synchronizer, which falls with ``apb_rst_n`` and releases two apb_clk
+  edges before the synchronous reset. It stops the slave from latching a
+  new access and holds ``apb_pready`` low. Without it, a setup phase
+  sampled in the two edges before the synchronous reset acts would be
+  launched, cut, and launched again from the same access phase. Its
+  release follows a clock edge like any flop. Its assertion is
+  asynchronous, so the slave's flops may take either value on that one
+  edge, and the synchronous reset clears them two edges later. A request
+  launched then is finished by the core once, as for any access that a
+  reset cuts.
 - A clock gate's enable includes its registers' synchronous reset.
 - ``trst_n`` resets the TAP controller, its instruction register and the
   MBIST control register directly and asynchronously, with no tck edge
@@ -578,12 +595,16 @@ backgrounds, over 256 addresses for the top macros and 128 for the slice
 macros. It drives the two top macros directly and broadcasts a pipelined
 command (operation, address, data background) to the collars in the
 slices, which compare locally and keep a sticky fail bit for each macro.
+The fail bits are cleared at the start of each run and by nothing else,
+a reset included, so they stay stable while the TAP still sees done.
 
 Start is a level request from the TAP's MBIST control register. The
 controller acknowledges it with done. Both cross between tck and core_clk
 through synchronizers. The controller starts only on a request that it has
 seen low since its own reset, so a core reset does not start the test
-again. On a request it closes every ``ev_ready``, holds APB health
+again. A request during the sweeps after a reset waits until they have
+ended, so the reset's notice sweep completes before the test and a
+second one follows it. On a request it closes every ``ev_ready``, holds APB health
 commands, and waits until the slice pipelines and every queue are empty.
 After done, or after an abort by a reset or by the request falling, it
 reruns the slice sweeps, the health clear and the notice sweep before
