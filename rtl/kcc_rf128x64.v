@@ -49,19 +49,16 @@ module kcc_rf128x64 (
   end
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       compare_pending <= 1'b0;
-    else
+      bist_fail       <= 1'b0;
+    end else begin
       compare_pending <= bist_read_now;
-  end
-
-  // Only bist_clear clears the fail bit, never the reset: the bit stays stable while done is still
-  // set in the TAP's clock domain. It is undefined from power-up until the first run's clear.
-  always @(posedge clk) begin
-    if (bist_clear)
-      bist_fail <= 1'b0;
-    else if (compare_pending && (read_data != {64{expected_bit}}))
-      bist_fail <= 1'b1;
+      if (bist_clear)
+        bist_fail <= 1'b0;
+      else if (compare_pending && (read_data != {64{expected_bit}}))
+        bist_fail <= 1'b1;
+    end
   end
 
 endmodule

@@ -585,6 +585,19 @@ module kcc_top (
     .reserved_event    (reserved_event)
   );
 
+  // SLICE FAIL BITS
+  // A slice reset clears its collars' fail bits, so the top keeps them in flops that only the drain
+  // ahead of a run clears. The bits the TAP captures then stay stable while it still sees done.
+  reg [39:0] slice_fail_kept;
+
+  always @(posedge core_clk) begin
+    if (mbist_draining) begin
+      slice_fail_kept <= 40'd0;
+    end else begin
+      slice_fail_kept <= slice_fail_kept | slice_bist_fail;
+    end
+  end
+
   // TAP AND MEMORY BIST
   kcc_tap u_tap (
     .tck           (tck),
@@ -595,7 +608,7 @@ module kcc_top (
     .mbist_request (mbist_request),
     .mbist_done    (mbist_done),
     .mbist_busy    (mbist_busy),
-    .mbist_fail    ({slice_bist_fail, table_bist_fail})
+    .mbist_fail    ({slice_fail_kept, table_bist_fail})
   );
 
   kcc_mbist u_mbist (

@@ -109,8 +109,8 @@ reason = "read data and error, held while the acknowledge is high and taken afte
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_health.u_table0.bist_fail", "u_health.u_table1.bist_fail", "u_slice*.bist_fail"]
-reason = "sticky BIST fail bits, stable while done is set and captured by the TAP after the done synchronizer"
+from = ["u_health.u_table0.bist_fail", "u_health.u_table1.bist_fail", "slice_fail_kept"]
+reason = "sticky BIST fail bits, cleared only ahead of a run, stable while done is set and captured by the TAP after the done synchronizer"
 
 # UNREAD INPUTS
 [[allow]]
