@@ -495,4 +495,4 @@ follow the top's lane rules.
      - out
      - 10
      - sticky fail bit of each macro: paths 0 to 7, then connection
-       words A and B; a reset leaves it
+       words A and B

@@ -595,8 +595,10 @@ backgrounds, over 256 addresses for the top macros and 128 for the slice
 macros. It drives the two top macros directly and broadcasts a pipelined
 command (operation, address, data background) to the collars in the
 slices, which compare locally and keep a sticky fail bit for each macro.
-The fail bits are cleared at the start of each run and by nothing else,
-a reset included, so they stay stable while the TAP still sees done.
+A slice reset clears its collars' bits, so the top keeps the 40 slice
+fail bits in flops of its own. Those and the health-table collars' bits
+are cleared only at the start of a run, so a core reset leaves them
+stable while the TAP still sees done.
 
 Start is a level request from the TAP's MBIST control register. The
 controller acknowledges it with done. Both cross between tck and core_clk
