@@ -244,6 +244,14 @@ module kcc_tb;
   int              optional_init_lane = -1;
   int unsigned     optional_init_conn = 0;
   int unsigned     optional_init_seen = 0;
+  int              held_lane = -1;        // lane whose next updates must keep the order of a command and the events before it
+  int unsigned     held_updates = 0;
+  int              once_lane = -1;        // lane whose INIT of once_conn must leave once
+  int unsigned     once_conn = 0;
+  int unsigned     once_seen = 0;
+  longint unsigned once_edge = 0;
+  int              once_group = -1;       // group whose health write must be stored once
+  bit              apb_watch = 0;
   string           test_name = "workload";
   int unsigned     seed = 1;
   int              fault_bit = -1;
@@ -380,6 +388,22 @@ module kcc_tb;
     bit [63:0] seen;
     seen = wu_data[lane];
     updates_seen[lane]++;
+
+    // command order
+    if (once_lane == lane && is_init_update(seen, once_conn)) begin
+      once_seen++;
+      if (once_seen > 1)
+        fail($sformatf("INIT of slice %0d connection %0d begun in the first apb_clk cycle after a short apb_rst_n pulse was carried out twice, %0d core cycles apart",
+                       lane, once_conn, at - once_edge));
+      once_edge = at;
+    end
+    if (held_lane == lane && held_updates > 0) begin
+      held_updates--;
+      if (expected[lane].size() == 0 || seen !== expected[lane][0].data)
+        fail($sformatf("lane %0d sent %s where %s was due: a connection command overtook events accepted on the lane before it",
+                       lane, update_text(seen), expected[lane].size() == 0 ? "nothing" : update_text(expected[lane][0].data)));
+    end
+
     if (expected[lane].size() == 0) begin
       if (optional_init_lane == lane && optional_init_seen == 0 && is_init_update(seen, optional_init_conn)) begin
         void'(slices[lane].init_command(optional_init_conn));
@@ -405,6 +429,9 @@ module kcc_tb;
     if (trace)
       $display("TRACE edge %0d notice group %0d mask %02h", core_edge + 1, health_data[8:0], health_data[16:9]);
     problem = health.notice(health_data[8:0], health_data[16:9]);
+    if (problem != "" && once_group == int'(health_data[8:0]))
+      fail($sformatf("health notice group %0d mask %02h follows its health write and drop report: the write begun in the first apb_clk cycle after a short apb_rst_n pulse was stored twice",
+                     health_data[8:0], health_data[16:9]));
     if (problem != "")
       fail($sformatf("health notice group %0d mask %02h: %s", health_data[8:0], health_data[16:9], problem));
     if (was_armed && !health.sweep_armed && slice_sweep_pending) begin
@@ -611,6 +638,13 @@ module kcc_tb;
       fail($sformatf("APB write of 0x%03h completed with an error", addr));
   endtask
 
+  // Judged 10 ps after each edge, so that a pready gated by the reset pin has settled.
+  always @(negedge apb_rst_n or posedge apb_clk or negedge apb_clk or posedge apb_pready) begin
+    #0.01;
+    if (apb_watch && apb_rst_n === 1'b0 && apb_pready !== 1'b0)
+      fail("apb_pready is high while apb_rst_n is low");
+  end
+
   function automatic bit [31:0] status_now();
     bit [31:0] s;
     s = '0;
@@ -704,6 +738,65 @@ module kcc_tb;
     if ({hi, lo} !== want)
       fail($sformatf("slice %0d connection %0d word B read through memory BIST reads %016h, expected %016h",
                      slice, conn, {hi, lo}, want));
+  endtask
+
+  // The lane is stopped by a held wu<s>_ready with a SEND offered every cycle, until the events accepted at
+  // the pin fill the slice's credit and the top's ingress. The command is written with nothing moving, and the
+  // lane is released raise_ns later. Every event accepted before the write acts before the command.
+  task automatic command_behind_held_events(int slice, int unsigned conn, int unsigned op, real raise_ns);
+    bit [63:0] want;
+    bit [31:0] lo, hi;
+    longint unsigned first, count;
+    int unsigned still;
+    expect_t x;
+    conn_init(slice, conn);
+    drain("command behind held events");
+
+    // fill the lane
+    ready_pct[slice] = 0;
+    for (int k = 0; k < 40; k++)
+      push(slice, KIND_SEND, conn, k % PATHS, 90 + slice, 300, 0, 0, 0);
+    first = accepted[slice];
+    still = 0;
+    while (still < 300) begin
+      count = accepted[slice];
+      edges(1);
+      still = accepted[slice] == count ? still + 1 : 0;
+    end
+    count = accepted[slice] - first;
+
+    // command with the lane stopped
+    held_lane = slice;
+    held_updates = expected[slice].size();
+    if (op == OP_INIT) begin
+      x.data = slices[slice].init_command(conn);
+      x.edge_at = core_edge;
+      x.cause = '0;
+      expected[slice].push_back(x);
+      held_updates++;
+    end else begin
+      want = slices[slice].read_command(conn, op == OP_READ_B);
+    end
+    fork
+      apb_write_ok(ADDR_CONN_CMD, {9'd0, conn[6:0], 6'd0, slice[1:0], 6'd0, op[1:0]});
+      begin
+        #(raise_ns);
+        ready_pct[slice] = 100;
+      end
+    join
+    if (op != OP_INIT) begin
+      apb_read_ok(ADDR_CONN_RLO, lo);
+      apb_read_ok(ADDR_CONN_RHI, hi);
+      regs.conn_rlo = want[31:0];
+      regs.conn_rhi = want[63:32];
+      if ({hi, lo} !== want)
+        fail($sformatf("CONN_CMD %s of slice %0d connection %0d, written with %0d events accepted before it, reads %016h, expected %016h: the command overtook events accepted on the lane before it",
+                       op == OP_READ_B ? "READ_B" : "READ_A", slice, conn, count, {hi, lo}, want));
+    end
+    drain("command behind held events");
+    held_lane = -1;
+    $display("backpressure: CONN_CMD op %0d on slice %0d behind %0d events accepted at the pin, lane released after %.0f ns",
+             op, slice, count, raise_ns);
   endtask
 
   // HEALTH COMMANDS
@@ -862,6 +955,52 @@ module kcc_tb;
       fail($sformatf("STATUS 0x%08h shows ingress open during memory BIST", s));
   endtask
 
+  // A core reset clears done in the core at once, while the TAP's synchronizer still shows it for two more
+  // tck edges. Each run ends in done with the request held, and core_rst_n then falls lead_ns[k] before the
+  // Capture-DR edge of MBIST_STAT, so that the capture sweeps those edges.
+  task automatic fail_bits_at_core_reset(bit [43:0] want);
+    real lead_ns[6] = '{4.0, 9.5, 21.0, 43.0, 68.5, 97.0};
+    bit [43:0] status;
+    bit [63:0] out;
+    int unsigned under_done;
+    under_done = 0;
+    foreach (lead_ns[k]) begin
+      mbist_request(1);
+      expect_bist_sweeps(core_edge);
+      wait_bist_done(status);
+      if (status !== want)
+        fail($sformatf("MBIST_STAT reads %011h after the test, expected %011h", status, want));
+      wait_sweep("memory BIST before a core reset");
+      tap_instruction(4'h9);
+
+      // capture on the third tck edge from here
+      fork
+        tap_shift(0, 44, 64'd0, out);
+        begin
+          #(120.0 - lead_ns[k]);
+          core_rst_n = 0;
+          reset_edge = core_edge;
+          core_in_reset = 1;
+          edges(16);
+          #0.37;
+          core_release();
+        end
+      join
+      if (out[42]) begin
+        under_done++;
+        if (out[41:0] !== want[41:0])
+          fail($sformatf("MBIST_STAT captured %.1f ns after core_rst_n fell reads done with fail bits %011h, expected %011h: the fail bits must stay stable while done is set",
+                         lead_ns[k], out[41:0], want[41:0]));
+      end
+      wait_sweep("core reset under memory BIST done");
+      mbist_request(0);
+    end
+    if (under_done < 2)
+      fail($sformatf("bench: only %0d captures of MBIST_STAT met done after the core reset fell", under_done));
+    $display("%s: %0d of %0d captures of MBIST_STAT after a core reset under done still showed done", test_name,
+             under_done, $size(lead_ns));
+  endtask
+
   // RESETS
   task automatic core_reset_pulse(int length);
     core_rst_n = 0;
@@ -887,6 +1026,69 @@ module kcc_tb;
     core_in_reset = 0;
     closed_from = core_edge;
   endfunction
+
+  // apb_rst_n falls phase ns after an apb_clk edge and rises width ns later, before the second edge after the
+  // fall. The setup phase is driven just after the rise, so it meets the first edge after it while the
+  // slave's synchronous reset is still on its way in.
+  task automatic apb_write_after_short_reset(real phase, real width, bit [11:0] addr, bit [31:0] wdata, output bit err);
+    int n;
+    if (phase + width > 19.5)
+      fail("bench: a short APB reset must rise before the second apb_clk edge after its fall");
+    @(posedge apb_clk);
+    #(phase);
+    apb_rst_n = 0;
+    #(width);
+    apb_rst_n = 1;
+    #0.2;
+    apb_psel    = 1;
+    apb_penable = 0;
+    apb_pwrite  = 1;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    n = 0;
+    forever begin
+      #0.1;
+      if (apb_pready === 1'b1)
+        break;
+      @(negedge apb_clk);
+      if (++n > APB_LIMIT)
+        fail($sformatf("APB write of 0x%03h begun after a short apb_rst_n pulse never completed", addr));
+    end
+    err = apb_pslverr;
+    @(negedge apb_clk);
+    apb_psel    = 0;
+    apb_penable = 0;
+  endtask
+
+  // A read of ID whose pready is due on the edge `late` cycles after the usual one, with apb_rst_n falling
+  // lead ns before that edge and rising width ns after the fall. The master gives the access up at the first
+  // falling edge in the reset, as a bus reset requires.
+  task automatic apb_read_cut_by_short_reset(int unsigned usual, int late, real lead, real width);
+    @(negedge apb_clk);
+    apb_psel    = 1;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+    apb_paddr   = ADDR_ID;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    repeat (int'(usual) + late - 1)
+      @(negedge apb_clk);
+    #(5.0 - lead);
+    apb_rst_n = 0;
+    fork
+      begin
+        #(width);
+        apb_rst_n = 1;
+      end
+      begin
+        @(negedge apb_clk);
+        apb_psel    = 0;
+        apb_penable = 0;
+      end
+    join
+  endtask
 
   // TRAFFIC PROFILES
   function automatic profile_t quiet_profile();
@@ -983,6 +1185,7 @@ module kcc_tb;
     tap_at_reset = 1;
     #15.3;
     apb_rst_n = 1;
+    apb_watch = 1;
     #18.07;
     core_release();
     wait_sweep("start");
@@ -1363,6 +1566,13 @@ module kcc_tb;
     edges(600);
     all_ready();
     settle("backpressure");
+
+    // connection commands behind events held at the pin
+    command_behind_held_events(1, 33, OP_READ_B, 200);
+    command_behind_held_events(2, 64, OP_INIT, 350);
+    command_behind_held_events(0, 5, OP_READ_B, 600);
+    command_behind_held_events(3, 127, OP_INIT, 550);
+    command_behind_held_events(2, 64, OP_READ_B, 420);
     $display("backpressure: %0d %0d %0d %0d events, %0d notices", accepted[0], accepted[1], accepted[2], accepted[3], notices_seen);
   endtask
 
@@ -1507,6 +1717,9 @@ module kcc_tb;
     bit [31:0] data, unused;
     bit err;
     longint unsigned taken_before[LANES];
+    real short_phase[9] = '{1.5, 4.0, 6.5, 8.5, 2.5, 9.0, 1.5, 5.5, 8.0};
+    real short_width[9] = '{5.5, 9.0, 12.0, 6.0, 14.5, 10.5, 9.5, 7.0, 11.0};
+    int unsigned usual;
     start();
 
     // core reset in the middle of traffic
@@ -1621,6 +1834,83 @@ module kcc_tb;
     $display("resets: the INIT cut by the APB reset was carried out %0d times", optional_init_seen);
     optional_init_lane = -1;
     conn_read(3, 17, 1);
+
+    // accesses begun right after short APB resets, with traffic on lanes 0 to 2
+    // A second store of the same word changes nothing, so each health write has a drop report on its group
+    // timed to land between the write and any second store of it.
+    for (int i = 0; i < 3; i++) begin
+      profile[i] = ack_profile();
+      profile[i].conn_hi = 99;
+    end
+    foreach (short_phase[k]) begin
+      expect_t x;
+      int unsigned group, conn, path;
+      bit [63:0] word;
+      wait_lane_quiet(3);
+      if (k < 6) begin
+        conn = 20 + k;
+        x.data = slices[3].init_command(conn);
+        x.edge_at = core_edge;
+        x.cause = '0;
+        expected[3].push_back(x);
+        once_lane = 3;
+        once_conn = conn;
+        once_seen = 0;
+        apb_write_after_short_reset(short_phase[k], short_width[k], ADDR_CONN_CMD,
+                                    {9'd0, conn[6:0], 6'd0, 2'd3, 6'd0, OP_INIT[1:0]}, err);
+        if (err)
+          fail("INIT begun in the first apb_clk cycle after a short apb_rst_n pulse completed with an error");
+        while (once_seen == 0)
+          edges(1);
+      end else begin
+        group = 400 + k;
+        conn = 100 + k;
+        path = k % PATHS;
+        word = '0;
+        word[8 * ((path + 4) % PATHS) + 7] = 1'b1;
+        health_setup(group, word);
+        push(2, KIND_LOSS, conn, path, group, 1000, 0, 0, 0);
+        push(2, KIND_LOSS, conn, path, group, 1000, 0, 0, 0);
+        while (script[2].size() > 0)
+          edges(1);
+        health.post_write(group, word);
+        once_group = group;
+        fork
+          apb_write_after_short_reset(short_phase[k], short_width[k], ADDR_HEALTH_CMD, 32'd2, err);
+          begin
+            @(posedge apb_rst_n);
+            @(posedge apb_clk);
+            edges(10);
+            push(2, KIND_LOSS, conn, path, group, 1000, 0, 0, 0);
+          end
+        join
+        if (err)
+          fail("health write begun in the first apb_clk cycle after a short apb_rst_n pulse completed with an error");
+        health.write_completed();
+        while (health.group_waiting(group))
+          edges(1);
+      end
+      edges(150);
+      once_lane = -1;
+      once_group = -1;
+    end
+    settle("short APB resets");
+    for (int k = 6; k < 9; k++)
+      health_read(400 + k);
+    for (int k = 0; k < 6; k++)
+      conn_read(3, 20 + k, 0);
+
+    // reads that complete just as a short APB reset falls, under the pready watch
+    apb_read_ok(ADDR_ID, data);
+    usual = apb_wait_cycles;
+    for (int late = -1; late <= 1; late++) begin
+      apb_read_cut_by_short_reset(usual, late, 2.5 + late, 8.0 + 2 * late);
+      repeat (8)
+        @(negedge apb_clk);
+      apb_read_ok(ADDR_ID, data);
+      if (data !== ID_VALUE)
+        fail($sformatf("ID read after a short APB reset gave 0x%08h", data));
+    end
 
     // TAP reset in the middle of traffic, then a shift in the first tck cycle
     for (int i = 0; i < LANES; i++)
@@ -1768,6 +2058,9 @@ module kcc_tb;
     if (status[43:42] !== 2'b00)
       fail("MBIST_STAT still shows done or busy after the request was cleared");
 
+    // fail bits under done at a core reset
+    fail_bits_at_core_reset(want);
+
     tap_instruction(4'h1);
     check_idcode();
   endtask
@@ -1853,6 +2146,7 @@ module kcc_tb;
           for (int c = 0; c < CONNECTIONS; c++)
             push(i, KIND_SEND, c, c % PATHS, group_lo, 700, 0, 0, 0);
       drain("after memory BIST");
+      fail_bits_at_core_reset(want);
       $display("mbist_fail: fail bit %0d set alone", fault_bit);
       return;
     end
