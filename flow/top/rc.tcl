@@ -23,3 +23,9 @@ foreach {layer resistance capacitance} $rc_layers {
   set rc_resistance($layer) $resistance
   set rc_capacitance($layer) $capacitance
 }
+
+# TEST PORTS FREED
+# The stages that free test_mode see apb_rst_n reach apb_pready through the bypass of its synchronizer,
+# under the func SDC's 1 ns reset bound and 4 ns output budget. That path exists only in shift, whose SDC
+# bounds it to 5 ns, so it is cut here. Left in, its -3.2 ns took the setup repair at global route.
+set_false_path -from [get_ports apb_rst_n] -to [get_ports apb_pready]
