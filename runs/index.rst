@@ -612,6 +612,105 @@ and DRC counts from detailed route.
      -
      -
      -
+   * - *Eleventh pass*
+     - slice, collars changed
+     - clock tree
+     - -36.8
+     - -4,083.1
+     - 6.7
+     -
+     -
+     -
+   * - *Eleventh pass*
+     - slice, collars changed
+     - global route
+     - -51.0
+     - -8,471.3
+     - 7.5
+     - 0
+     -
+     -
+   * - *Eleventh pass*
+     - slice
+     - clock tree
+     - -0.3
+     - -0.3
+     - 6.0
+     -
+     -
+     -
+   * - *Eleventh pass*
+     - slice
+     - global route
+     - -20.0
+     - -148.2
+     - 3.8
+     - 0
+     -
+     -
+   * - *Eleventh pass*
+     - slice
+     - detailed route, extracted
+     - -35.5
+     -
+     - 1.8
+     -
+     - 0
+     -
+   * - *Eleventh pass*
+     - slice
+     - sign-off (after ECO)
+     - 6.6
+     - 0
+     - 4.8
+     -
+     - 0
+     - 9,724
+   * - *Eleventh pass*
+     - top
+     - clock tree
+     - -57.8
+     - -242.9
+     - 8.0
+     -
+     -
+     -
+   * - *Eleventh pass*
+     - top
+     - global route
+     - -82.8
+     - -179.3
+     - 7.9
+     - 0
+     -
+     -
+   * - *Eleventh pass*
+     - top
+     - detailed route, extracted
+     - -50.0
+     -
+     - -19.9
+     -
+     - 0
+     -
+   * - *Eleventh pass*
+     - top
+     - sign-off (after ECO)
+     - 32.4
+     - 0
+     - 2.4
+     -
+     - 0
+     -
+   * - *Eleventh pass*
+     - both, flat
+     - own flat timing on sign-off's SPEFs
+     - 6.9
+     - 0
+     - 3.5
+     -
+     -
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.
