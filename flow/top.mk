@@ -114,7 +114,7 @@ $(TOP_DIR)/reports/ir_5_place.txt: $(TOP_DIR)/stamps/ir_5_place
 	cat $@
 
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/5_place.odb $(TOP_SLICE_LIBS) FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_DIR)/scan_chains.txt flow/top/cts.tcl flow/top/detour.tcl flow/top/clock_trunk.tcl flow/top/rc.tcl \
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_DIR)/scan_chains.txt flow/top/cts.tcl flow/top/detour.tcl flow/top/clock_trunk.tcl flow/top/scan_ends.tcl flow/top/rc.tcl \
 	  flow/common/clock.tcl flow/common/clock_tune.tcl flow/common/clock_leaves.tcl flow/common/scan.tcl flow/common/scan_order.tcl \
 	  flow/common/corners.tcl,$(TOP_ENV))
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/cts

@@ -421,14 +421,104 @@ proc trunk_freeze {trunk port_name} {
   return $count
 }
 
+# Registers below a clock pin: the instance itself for a register, and for a clock gate every register
+# below its output, through buffers, inverters and further gates.
+proc trunk_clock_sinks {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [list $inst]
+  }
+  set sinks {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[string match ICG* $master] || [string match BUF* $master] || [string match INV* $master]} {
+        lappend nets [[$sink findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      } elseif {[[$sink getMaster] isSequential] && ![[$sink getMaster] isBlock]} {
+        lappend sinks $sink
+      }
+    }
+  }
+  return $sinks
+}
+
+# Port registers: registers whose data comes from an input, or whose output reaches an output,
+# through logic alone, as sign-off's clocks check counts them. The clocks' own ports and the ports
+# matching one of skip (glob patterns) are left out. Returns a dict keyed by instance name.
+proc trunk_port_registers {skip} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      lappend sources [get_full_name $pin]
+    }
+  }
+  set kept {}
+  foreach ports [list [all_inputs] [all_outputs]] {
+    set list {}
+    foreach port $ports {
+      set name [get_full_name $port]
+      if {$name in $sources} {
+        continue
+      }
+      set skipped 0
+      foreach pattern $skip {
+        if {[string match $pattern $name]} {
+          set skipped 1
+        }
+      }
+      if {!$skipped} {
+        lappend list $port
+      }
+    }
+    lappend kept $list
+  }
+  lassign $kept inputs outputs
+  set data_pins [dict create]
+  foreach pin [all_registers -data_pins] {
+    dict set data_pins [get_full_name $pin] 1
+  }
+  foreach pin [all_registers -async_pins] {
+    dict unset data_pins [get_full_name $pin]
+  }
+  set names [dict create]
+  if {[llength $inputs] > 0} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
+      if {[dict exists $data_pins [get_full_name $pin]]} {
+        dict set names [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  if {[llength $outputs] > 0} {
+    foreach inst [get_fanin -to $outputs -startpoints_only -flat -only_cells -trace_arcs enabled] {
+      dict set names [get_full_name $inst] 1
+    }
+  }
+  return $names
+}
+
 # Late clocks for early registers: a setup miss whose capturing register's clock comes well
 # before the trunk's target gets delay cells ahead of that register's clock pin alone, up to the
 # target and no more than the miss needs. In the first tree on the routed slice's views,
 # quiet$_SDFF_PN0_ was clocked 100 ps before its region's mean and missed setup by 120 ps on the
-# cross-die path from the APB state. Returns report lines.
-proc trunk_useful_skew {target per_cell master limit} {
+# cross-die path from the APB state.
+# The delay of a clock gate reaches every register below it, past the target, so no register or
+# gate whose clock reaches a port register (a name in port_registers) is delayed: the
+# specification's port limit holds those near the register mean. The registers that are delayed,
+# directly or through a gate, are left in ::trunk_late_sinks (a dict keyed by name), for the scan
+# chains to keep off their ends (flow/top/scan_ends.tcl). Returns report lines.
+proc trunk_useful_skew {target per_cell master limit port_registers} {
   set delay [[ord::get_db] findMaster $master]
   set lines {}
+  set ::trunk_late_sinks [dict create]
   # The misses are read first: an edit of the netlist leaves the path ends behind.
   set misses [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
@@ -456,8 +546,24 @@ proc trunk_useful_skew {target per_cell master limit} {
     if {$count < 1} {
       continue
     }
+    set sinks [trunk_clock_sinks $inst]
+    set at_port {}
+    foreach sink $sinks {
+      if {[dict exists $port_registers [$sink getName]]} {
+        lappend at_port [$sink getName]
+      }
+    }
+    if {[llength $at_port]} {
+      lappend lines [format "%s: clock at %.1f ps, setup %.1f ps, no delay cells: its clock reaches port registers %s" \
+        $name $arrival $slack [join $at_port ", "]]
+      continue
+    }
     trunk_chain_ahead $clock_pin $count $delay clock_skew_delay
-    lappend lines [format "%s: clock at %.1f ps, setup %.1f ps, %d delay cells" $name $arrival $slack $count]
+    foreach sink $sinks {
+      dict set ::trunk_late_sinks [$sink getName] 1
+    }
+    lappend lines [format "%s: clock at %.1f ps, setup %.1f ps, %d delay cells, %d registers behind them" \
+      $name $arrival $slack $count [llength $sinks]]
   }
   return $lines
 }

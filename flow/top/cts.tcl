@@ -100,8 +100,8 @@ close $handle
 
 # SCAN ORDER BY CLOCK LEAF
 source flow/common/scan_order.tcl
-scan_restitch $out_dir/scan_chains.txt scan_order_points_hilbert $reports/scan_chains_cts.txt \
-  $out_dir/scan_chains_cts.txt
+set scan_chains [scan_restitch $out_dir/scan_chains.txt scan_order_points_hilbert $reports/scan_chains_cts.txt \
+  $out_dir/scan_chains_cts.txt]
 global_connect
 detailed_placement
 # The tuned RAM branches were laid and torn down under estimated parasitics; without a fresh
@@ -130,11 +130,18 @@ set handle [open $reports/cts_detours.txt w]
 puts $handle [join [detour_connections BUFx4f_ASAP7_75t_L detour] \n]
 close $handle
 repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 20
-# Useful skew for the setup misses left once slews are repaired.
+# Useful skew for the setup misses left once slews are repaired. The port registers are found with
+# the scan and test control ports left out: the scan chains' ends are moved off the delayed
+# registers instead (flow/top/scan_ends.tcl), and sign-off's modes hold scan_en and test_mode.
 estimate_parasitics -placement
+set port_registers [trunk_port_registers {scan_en test_mode scan_in* scan_out*}]
 set handle [open $reports/cts_macros.txt a]
-puts $handle [join [trunk_useful_skew $::trunk_target $per_cell BUFx4_ASAP7_75t_L 1000] \n]
+puts $handle "[dict size $port_registers] port registers on functional ports"
+puts $handle [join [trunk_useful_skew $::trunk_target $per_cell BUFx4_ASAP7_75t_L 1000 $port_registers] \n]
 close $handle
+source flow/top/scan_ends.tcl
+set scan_chains [scan_ends_move $scan_chains $::trunk_late_sinks $reports/scan_chains_cts.txt \
+  $out_dir/scan_chains_cts.txt]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 8
