@@ -195,6 +195,9 @@ proc pin_row {name time mean} {
 # Registers whose data comes from an input, or whose output reaches an output, through logic
 # alone. Arcs that case analysis disables are not followed, so the held test controls add none,
 # and a reset that reaches only asynchronous pins makes no port register.
+# The top's clock tree finds port registers the same way (trunk_port_registers in
+# flow/top/clock_trunk.tcl); this report keeps its own copy, so that it shares no code with the flow
+# that it checks.
 set sources {}
 foreach clock $clocks {
   foreach pin [get_property $clock sources] {
