@@ -193,8 +193,8 @@ run that covers the case.
        registers, through the slice pipeline in order with events.
      - ``apb``
 
-The covering runs were made together in the release run (run record *Tenth
-pass*). Every bench run named above passed in sign-off's bench and gatesim at
+The covering runs were made together in the run of release 1.0 (run record
+*Tenth pass*). Every bench run named above passed in sign-off's bench and gatesim at
 both levels, four-state passed on the RTL and the final netlists, scan flush
 passed on every chain of both levels, the TAP and memory BIST runs passed on
 both final netlists together, and sign-off's crossings and IR checks passed
@@ -202,11 +202,14 @@ at both levels. The slice met DR-11 and DR-12 at sign-off (setup +6.8 ps at
 SS, SLVT 14.8%). Both levels signed off (SIGNOFF PASS); the top's first
 build had failed its clocks check on clock-pin slew at five registers of the
 register block, which no review row covers, and the top built again from
-its clock tree passed it (40.0 ps at TT against 60 ps). The release run's
+its clock tree passed it (40.0 ps at TT against 60 ps). That run's
 last restart, with the top built again on the derated slice views, passed
 every one of these again: both levels SIGNOFF PASS, the top's clock-pin
 slew 36.3 ps at TT. CI's floorplan check passed in the dry runs of commits
-fbd85b8 and 1a166a0.
+fbd85b8 and 1a166a0. The run of release 1.1 (run record *Twelfth pass*, on
+the slice of run record *Eleventh pass*) passed every one of these again:
+both levels SIGNOFF PASS, the slice at setup +6.6 ps at SS with SLVT 14.9%,
+the top's clock-pin slew 35.7 ps at TT.
 
 Not checked by the reviews: the slice's logic power, the reserved event
 codes, and the routing of the macros' 640 read bits into the slice centre
@@ -324,8 +327,8 @@ spans on both slice edges and the west edge, the west column's fill
 (26%), the north strip's fill (9%), the distances from the lane pins and
 the register files to the slice centre, configuration setup into slice 3,
 the routing cuts inside the slice and the channels' vertical tracks. The
-covering runs named above were made in the release run (run record *Tenth
-pass*), and each passed: the top's port budgets and port skew at sign-off,
+covering runs named above were made in the run of release 1.0 (run record
+*Tenth pass*), and each passed: the top's port budgets and port skew at sign-off,
 the slice's size, the top's setup in func and mbist, bench ``mbist``,
 global route without overflow at both levels, the CI floorplan check, the
 physical reports, LVS, sign-off IR, the own IR check for each instance and
@@ -334,5 +337,7 @@ func and mbist by 0.2 ps on one path from the top into slice 0 (FR-1's
 row): the slice's timing views lacked the derates, so the top's timing on
 those views read that path 12.7 ps better than the flat netlists did. With
 the views written from derated delays and the top built again on them, the
-release run's last restart reads hold +0.3 ps at FF in flat timing and in
-the top's sign-off.
+last restart of that run reads hold +0.3 ps at FF in flat timing and in
+the top's sign-off. The run of release 1.1 (run record *Twelfth pass*)
+passed each of them again, with hold +2.5 ps at FF in flat timing and in the
+top's sign-off.

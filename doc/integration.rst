@@ -192,7 +192,7 @@ and their figures come from the release run:
 - The own check ``ir-instances`` adds each instance's drop on the top grid
   to the slice's own drop and holds each to its share.
 
-In the release run (run record *Tenth pass*), at the power of the
+In the run of release 1.1 (run record *Twelfth pass*), at the power of the
 testbench's sustained run (``workload``), the drop for each instance was:
 
 .. list-table:: Static IR drop for each slice instance
@@ -205,28 +205,28 @@ testbench's sustained run (``workload``), the drop for each instance was:
      - total
    * - ``u_slice0``
      - VDD / VSS
-     - 0.150% / 0.121%
-     - 0.312% / 0.312%
-     - 0.462% / 0.433%
+     - 0.151% / 0.121%
+     - 0.309% / 0.309%
+     - 0.460% / 0.430%
    * - ``u_slice1``
      - VDD / VSS
-     - 0.145% / 0.118%
-     - 0.312% / 0.312%
-     - 0.457% / 0.430%
+     - 0.146% / 0.118%
+     - 0.309% / 0.309%
+     - 0.455% / 0.427%
    * - ``u_slice2``
      - VDD / VSS
      - 0.131% / 0.111%
-     - 0.312% / 0.312%
-     - 0.443% / 0.422%
+     - 0.309% / 0.309%
+     - 0.440% / 0.420%
    * - ``u_slice3``
      - VDD / VSS
-     - 0.143% / 0.109%
-     - 0.312% / 0.312%
-     - 0.455% / 0.421%
+     - 0.143% / 0.110%
+     - 0.309% / 0.309%
+     - 0.452% / 0.419%
 
 Every total is under the 2.4% share at peak power, so under 3% at 1.25
 times peak (0.58% at most when scaled). The slice's own figure is its
-sign-off's worst rail (VSS 0.31%, VDD 0.30%), taken for both. The top's
+sign-off's worst rail (VSS 0.309%, VDD 0.304%), taken for both. The top's
 sign-off read 0.76% on VSS at the health-table RAMs. The register files'
 and RAMs' power comes from their Liberty views only, so every figure that
 includes them is an estimate.
@@ -267,7 +267,10 @@ latency. Insertion delay and skew come from the release run. The top clock
 report (``make top-clock-report``) gives, for each clock and corner, the
 mean arrival over the top's own registers, the spread, and how far the
 registers on port paths lie from that mean. Sign-off's clock check holds
-those registers to its limit around the mean.
+those registers to its limit around the mean. The top's clock tree gives some
+internal registers a later clock for setup (useful skew); it delays no
+register whose clock reaches a register on a port path, and no scan chain
+starts or ends on a register that it delays.
 
 Crossings
 ~~~~~~~~~
@@ -500,8 +503,8 @@ The scan flops have only an inverted output, so every chain inverts from
 one flop to the next. The chain order is written by the flow after the
 clock tree (``scan_chains_cts.txt`` in each level's build), and
 ``make top-scan-shift`` simulates a flush of every chain on the final
-netlists. In the release run (run record *Tenth pass*) the slice's four
-chains hold 2,704 flops each, the top's 21 chains run through the slices,
+netlists. In the run of release 1.1 (run record *Twelfth pass*) the slice's
+four chains hold 2,704 flops each, the top's 21 chains run through the slices,
 and every chain flushed.
 
 TAP
@@ -557,8 +560,8 @@ TAP:
 #. Shift a 0 into ``MBIST_CTRL``. ``done`` stays set until the request
    falls, and a new run needs the request low before it rises again.
 
-The procedure was simulated on the release run's final netlists (the top
-as built again from the derated slice views), the top
+The procedure was simulated on the final netlists of release 1.1 (run
+record *Twelfth pass*), the top
 with four instances of the slice netlist and the macro models, driven only
 through the TAP (``make netlist-bench``). IDCODE and BYPASS read back, a
 clean run reached done on all 42 macros with every fail bit clear, and a
@@ -674,8 +677,8 @@ figure.
    * - key
      - what is open
    * - ``top_eco_route``
-     - The top's routed hold ECO routes the whole top again (22.4 minutes
-       of routing in the release run). An incremental route of the
+     - The top's routed hold ECO routes the whole top again (31.0 minutes
+       of routing in the run of release 1.1). An incremental route of the
        changed nets and the clock nets with a non-default rule routes
        clean, but leaves one net at 320.5 ps of slew at SS against the
        320 ps limit, which the whole-top route draws again.

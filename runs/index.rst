@@ -711,6 +711,60 @@ and DRC counts from detailed route.
      -
      -
      -
+   * - *Twelfth pass*
+     - slice
+     - sign-off, run again
+     - 6.6
+     - 0
+     - 4.8
+     -
+     - 0
+     - 9,724
+   * - *Twelfth pass*
+     - top
+     - clock tree
+     - -57.8
+     - -242.9
+     - 8.0
+     -
+     -
+     -
+   * - *Twelfth pass*
+     - top
+     - global route
+     - -76.5
+     - -158.4
+     - 7.2
+     - 0
+     -
+     -
+   * - *Twelfth pass*
+     - top
+     - detailed route, extracted
+     - -41.2
+     -
+     - -21.7
+     -
+     - 0
+     -
+   * - *Twelfth pass*
+     - top
+     - sign-off (after ECO)
+     - 21.7
+     - 0
+     - 2.5
+     -
+     - 0
+     -
+   * - *Twelfth pass*
+     - both, flat
+     - own flat timing on sign-off's SPEFs
+     - 6.9
+     - 0
+     - 2.5
+     -
+     -
+     -
 
 Cell areas are those of the synthesized netlist. The bench figures come
 from the ``workload`` run: 4.000 events a cycle and 15 cycles of latency.

@@ -15,16 +15,16 @@ kcc_slice,timed_endpoints,69603
 kcc_slice,wire_length_um,626518
 kcc_top,bench_events_per_cycle,4
 kcc_top,bench_latency_cycles,15
-kcc_top,cell_area_um2,2510.79
+kcc_top,cell_area_um2,2514.18
 kcc_top,core_area_um2,165238
 kcc_top,die_area_um2,167042
 kcc_top,excepted_endpoints,1920
 kcc_top,exceptions,39
-kcc_top,hold_slack_ns,0.002418
+kcc_top,hold_slack_ns,0.002451
 kcc_top,max_delays_ns,6
 kcc_top,period_ns,1.111
-kcc_top,power_mw,385.155
-kcc_top,setup_slack_ns,0.032428
+kcc_top,power_mw,385.149
+kcc_top,setup_slack_ns,0.021711
 kcc_top,synth_cells,10270
 kcc_top,timed_endpoints,22316
-kcc_top,wire_length_um,254159
+kcc_top,wire_length_um,254982

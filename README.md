@@ -9,34 +9,38 @@ of the hardened partition `kcc_slice`.
 
 ![kcc_top after detailed route](runs/kcc_top_route.png)
 
-**Not signed off at this commit: the slice signs off, and the top fails one
-check, the port skew of one register.** Release 1.0 (commit 6dd01ab, run
-record *Tenth pass*) is the last build that signed off on both levels, with
-`signoff run --release` passing; it has four faults, which this commit mends:
-a `CONN_CMD` that overtook events the top had already accepted, an APB access
-carried out twice after an `apb_rst_n` pulse of under two apb_clk cycles,
-BIST fail bits that a core reset changed while the TAP still saw done, and a
-BIST select that no mode timed. Each RTL fault has a testbench check that
-failed before its repair.
+**Signed off: release 1.1.** Its layout was built at commit 9ee86f1 (run
+record *Twelfth pass*) and signed off there and at commit 42527f1, which
+removes a pending row and changes a comment; no commit since then changes a
+file that the build or the sign-off reads. Release 1.1 mends four faults of
+release 1.0 (commit 6dd01ab, run record *Tenth pass*): a `CONN_CMD` that
+overtook events the top had already accepted, an APB access carried out twice
+after an `apb_rst_n` pulse of under two apb_clk cycles, BIST fail bits that a
+core reset changed while the TAP still saw done, and a BIST select that no
+mode timed. Each RTL fault has a testbench check that failed before its
+repair. The repairs were laid out anew, so no ECO or metal-change script
+exists for them.
 
-The run of the repairs (run record *Eleventh pass*) is `make signoff` on a
-fresh clone at the pinned 12 threads, with an empty build folder, from
-commit de5f084, restarted once from its stamps at commit 12c092e (the top's
-stages then cut a path that exists only in shift; the slice was kept). It
+The repairs were laid out in run record *Eleventh pass* (`make signoff` on a
+fresh clone at the pinned 12 threads, with an empty build folder, from commit
+de5f084, restarted at commit 12c092e). The slice signed off there, and the top
+failed one item: the core clock's port skew at `u_health.slot_group[0]`, the
+first flop of scan chain 16, whose clock the top's clock tree had delayed
+through a clock gate and its own delay cells. Commit 9ee86f1 keeps the clock
+tree's useful skew off every register whose clock reaches a port register, and
+moves a scan chain's ends off the registers it delays. Run record *Twelfth
+pass* is `make NUM_THREADS=12 signoff` at that commit on the same build
+folder: the stamps kept the slice and rebuilt the top from its clock tree. It
 gives **SIGNOFF PASS** on `kcc_slice` (27 checks: setup +6.6 ps at SS, hold
-+4.8 ps at FF, clock spread 41.2 ps at SS, routed utilization 54.1%) and
-**SIGNOFF FAIL** on `kcc_top`: 27 checks pass (setup +32.4 ps at SS, hold
-+2.4 ps at FF in every mode, IR and levels among them), and clocks fails on
-the core clock's port skew, 142.3 ps at SS against 55.6 ps, at
-`u_health.slot_group[0]` alone. That register heads scan chain 16, so it is
-a port register, and the top's clock tree delayed its clock for a setup miss
-on the health engine's arbitration path. Every own check that the run made
-passes, flat timing among them (setup +6.9 ps at SS, hold +3.5 ps at FF),
-except the top's clock report, which fails on the same register. `make
-handoff` (HANDOFF PASS, 35 files) and `make netlist-bench` (NETLIST BENCH
-PASS, with the new fail-bit checks) pass on that build. The own checks,
-hand-off and netlist bench ran beside and after the top's sign-off, each as
-make signoff runs it.
++4.8 ps at FF, clock spread 41.2 ps at SS, routed utilization 54.1%). The top's
+first sign-off passed 27 checks and failed clocks on one item only, that the
+pending row for the port skew listed nothing that failed (the port skew read
+24.0 ps at SS against 55.6 ps); with the row removed (commit 42527f1), the
+top's sign-off on the same databases gives **SIGNOFF PASS** (28 checks: setup +21.7 ps at SS, hold +2.5 ps at FF
+in every mode, port skew 24.0 ps at SS, IR 0.76%). Every own check passes
+(make signoff's loop at commit 9ee86f1), flat timing among them (setup +6.9 ps at SS, hold +2.5 ps at FF),
+and `make handoff` (HANDOFF PASS, 35 files) and `make netlist-bench` (NETLIST
+BENCH PASS) pass on that build.
 
 **RTL freeze** is declared at the commit that adds run record *Sixth full
 pass*. Since then the RTL has changed twice: for the ECN average's rounding
@@ -45,8 +49,8 @@ RTL, each with a testbench check that failed before its repair (run record
 *Eleventh pass*). An RTL change needs a reason from a report, a review
 finding or a failing test, and says which.
 
-Open items stay in `signoff/pending`, each with its figure: the top's port
-skew at `u_health.slot_group[0]` (above), the top's routed hold ECO, which
+Open items stay in `signoff/pending`, each with its figure: the top's routed
+hold ECO, which
 still routes the whole top again (four attempts at an incremental route,
 none kept: the last routes clean but fails sign-off's slew limit by 0.5 ps
 on a net that it leaves as detailed route drew it) and the hand-off timing
@@ -65,19 +69,19 @@ sign-off).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | core_clk 900 MHz at SS, 0.63 V, 100 C | slice at sign-off setup +6.6 ps (SS), hold +4.8 ps (FF); top at sign-off +32.4 ps, +2.4 ps on the slice's derated views (its clocks check fails on port skew, below); flat timing of both netlists: setup +6.9 ps at SS, hold +3.5 ps at FF in func and mbist, +6.1 ps in shift | run record *Eleventh pass* |
+| clock | core_clk 900 MHz at SS, 0.63 V, 100 C | slice at sign-off setup +6.6 ps (SS), hold +4.8 ps (FF); top at sign-off +21.7 ps, +2.5 ps on the slice's derated views; flat timing of both netlists: setup +6.9 ps at SS, hold +2.5 ps at FF in func and mbist, +6.1 ps in shift | run record *Twelfth pass* |
 | throughput | 4.0 events per cycle | 4.000 | bench run `workload` |
 | latency | at most 18 cycles | 15 | bench run `workload` |
-| slice size | 80,000 cells (planned size, corrected) | 79,500 synthesized, 102,408 routed | run record *Eleventh pass* |
-| top size | about 15,000 own cells | 10,270 synthesized, 16,268 routed with tree, repair and hold buffers (taps, fill and decap left out) | physical report, run record *Eleventh pass* |
-| slice utilization | 54% | 54.1% routed | physical report, run record *Eleventh pass* |
-| channels | at most 12 um | 11.904 um | physical report, run record *Eleventh pass* |
-| outline | 3:2, long side north, at most 172,000 um2 | 500.544 x 333.720 um (1.4999), 167,041 um2; slice 29,669 um2 | sign-off figures, run record *Eleventh pass* |
-| SLVT share | at most 35% of cells | 14.9% of the slice's cells, 3.3% of the top's | physical report, run record *Eleventh pass* |
-| slice clock spread | 50 ps over the slice's registers at SS (the clock report's aim) | 41.2 ps (368.6 to 409.9 ps), insertion 385.6 ps, on sign-off's SPEF | clock report, run record *Eleventh pass* |
-| clock-pin slew | at most 60 ps at TT (sign-off's limit for ASAP7) | slice 27.0 ps; top 35.1 ps | sign-off, run record *Eleventh pass* |
-| static IR | 3% per rail at 1.25 x peak, per slice instance | 0.460% at most (u_slice0, VDD): the top's grid 0.151% and the slice's own 0.309%, at peak power against the 2.4% that 3% at 1.25 x peak leaves; top at sign-off 0.76% (5.3 mV) from its bumps | IR for each instance, run record *Eleventh pass* |
-| routing, DRC, LVS, scan, sign-off | every level signs off | slice SIGNOFF PASS (27 checks); top **SIGNOFF FAIL**: 27 checks pass (routing, DRC, LVS, slack, IR and levels among them), clocks fails on core_clk port skew, 142.3 ps at SS against 55.6 ps at u_health.slot_group[0] (the top's clock report fails on the same register); scan flush PASS on all 4 slice chains and 21 top chains; four-state PASS on RTL and final netlists; TAP and memory BIST PASS on both final netlists together (make netlist-bench) | run record *Eleventh pass* |
+| slice size | 80,000 cells (planned size, corrected) | 79,500 synthesized (run record *Eleventh pass*), 102,408 routed | physical report, run record *Twelfth pass* |
+| top size | about 15,000 own cells | 10,270 synthesized, 16,299 routed with tree, repair and hold buffers (taps, fill and decap left out) | physical report, run record *Twelfth pass* |
+| slice utilization | 54% | 54.1% routed | physical report, run record *Twelfth pass* |
+| channels | at most 12 um | 11.904 um | physical report, run record *Twelfth pass* |
+| outline | 3:2, long side north, at most 172,000 um2 | 500.544 x 333.720 um (1.4999), 167,041 um2; slice 29,669 um2 | sign-off figures, run record *Twelfth pass* |
+| SLVT share | at most 35% of cells | 14.9% of the slice's cells, 3.3% of the top's | physical report, run record *Twelfth pass* |
+| slice clock spread | 50 ps over the slice's registers at SS (the clock report's aim) | 41.2 ps (368.6 to 409.9 ps), insertion 385.6 ps, on sign-off's SPEF | clock report, run record *Twelfth pass* |
+| clock-pin slew | at most 60 ps at TT (sign-off's limit for ASAP7) | slice 27.0 ps; top 35.7 ps | sign-off, run record *Twelfth pass* |
+| static IR | 3% per rail at 1.25 x peak, per slice instance | 0.460% at most (u_slice0, VDD): the top's grid 0.151% and the slice's own 0.309%, at peak power against the 2.4% that 3% at 1.25 x peak leaves; top at sign-off 0.76% (5.3 mV) from its bumps | IR for each instance, run record *Twelfth pass* |
+| routing, DRC, LVS, scan, sign-off | every level signs off | slice SIGNOFF PASS (27 checks); top SIGNOFF PASS (28 checks: routing, DRC, LVS, clocks with core_clk port skew 24.0 ps at SS against 55.6 ps, slack, IR and levels among them); scan flush PASS on all 4 slice chains and 21 top chains; four-state PASS on RTL and final netlists; TAP and memory BIST PASS on both final netlists together (make netlist-bench) | run record *Twelfth pass* |
 
 ## Building and testing
 
@@ -108,7 +112,7 @@ arc, a timing group without a type), each of which must stop the session.
 Memory BIST and the TAP are shown on the final netlists in two ways. Sign-off's
 gatesim runs every bench run on each level's netlist, the top's with the
 slices as RTL and the slice's inside an RTL top (24 and 22 items in run
-record *Eleventh pass*). `make netlist-bench` runs the four bench runs that drive only
+record *Twelfth pass*). `make netlist-bench` runs the four bench runs that drive only
 the TAP on the top's netlist with its four slice netlists, in Verilator:
 `tap` (IDCODE, BYPASS, MBIST from `MBIST_CTRL` with a stuck bit in slice 1's
 path register file 3, read back at bit 15 of `MBIST_STAT`), `mbist` (all 42
@@ -116,7 +120,7 @@ macros, every fail bit clear), and `mbist_fail` with a stuck bit in slice 2's
 connection register file B (bit 31) and in health table 0 (bit 0). `tap`
 and both `mbist_fail` runs also pulse `core_rst_n` after done and capture
 `MBIST_STAT` across the reset, where the fail bits must hold. On the final
-netlists of run record *Eleventh pass* all four passed (`NETLIST BENCH
+netlists of run record *Twelfth pass* all four passed (`NETLIST BENCH
 PASS`).
 
 `make handoff` writes what chip integration takes: for `kcc_top` its GDS
