@@ -11,8 +11,8 @@ of the hardened partition `kcc_slice`.
 
 **Signed off: release 1.1.** Its layout was built at commit 9ee86f1 (run
 record *Twelfth pass*) and signed off there and at commit 42527f1, which
-removes a pending row and changes a comment; no commit since then changes a
-file that the build or the sign-off reads. Release 1.1 mends four faults of
+removes a pending row and changes a comment. The commits since then change
+records and documents, and one pending row's reason text. Release 1.1 mends four faults of
 release 1.0 (commit 6dd01ab, run record *Tenth pass*): a `CONN_CMD` that
 overtook events the top had already accepted, an APB access carried out twice
 after an `apb_rst_n` pulse of under two apb_clk cycles, BIST fail bits that a
@@ -36,10 +36,12 @@ gives **SIGNOFF PASS** on `kcc_slice` (27 checks: setup +6.6 ps at SS, hold
 first sign-off passed 27 checks and failed clocks on one item only, that the
 pending row for the port skew listed nothing that failed (the port skew read
 24.0 ps at SS against 55.6 ps); with the row removed (commit 42527f1), the
-top's sign-off on the same databases gives **SIGNOFF PASS** (28 checks: setup +21.7 ps at SS, hold +2.5 ps at FF
-in every mode, port skew 24.0 ps at SS, IR 0.76%). Every own check passes
-(make signoff's loop at commit 9ee86f1), flat timing among them (setup +6.9 ps at SS, hold +2.5 ps at FF),
-and `make handoff` (HANDOFF PASS, 35 files) and `make netlist-bench` (NETLIST
+top's sign-off on the same databases gives **SIGNOFF PASS** (28 checks:
+setup +21.7 ps at SS, hold +2.5 ps at FF in every mode, port skew 24.0 ps at
+SS, IR 0.76%). make signoff ran every own check at commit 9ee86f1 and each
+passes, flat timing among them (setup +6.9 ps at SS, hold +2.5 ps at FF); its
+closing summary, which reads the first top sign-off, exits with a failure.
+`make handoff` (HANDOFF PASS, 35 files) and `make netlist-bench` (NETLIST
 BENCH PASS) pass on that build.
 
 **RTL freeze** is declared at the commit that adds run record *Sixth full
