@@ -124,8 +124,17 @@ make handoff (beside the top's sign-off, at commit 9ee86f1): HANDOFF PASS, 35 fi
 build/handoff. make netlist-bench (beside it, at the same commit): NETLIST BENCH PASS on the final netlists, with tap (314 s), mbist
 (110 s) and the two mbist_fail runs (255 and 253 s) each BENCH PASS.
 
-CI dry run of commit 9ee86f1 on a fresh clone at 3 threads, beside the slice's sign-off: passed in
-1,438 s.
+Release bars. signoff run signoff/kcc_slice.toml --release and signoff run signoff/kcc_top.toml
+--release at commit 42527f1, on the same databases, each into a folder of its own, from 08:32 beside
+a CI dry run: the top gave **SIGNOFF PASS** with 29 checks, record among them (17 figures within
+their bars of runs/signoff.csv), in 72 minutes. The slice's first run ended SIGNOFF FAIL with its
+routing check in error: "openroad exited with -9" on one tile of the deck, which the kernel had
+killed for memory (39 of 47 GB in use with both release runs and the CI dry run). Run again at 09:38,
+beside the top's run and a second CI dry run: **SIGNOFF PASS** with 28 checks, record 16 of 16, in
+25 minutes.
+
+CI dry runs on fresh clones: commit 9ee86f1 at 3 threads, beside the slice's sign-off, passed in
+1,438 s; commit e03d98d at 3 threads, beside both release runs, passed in 3,809 s; commit 01e3304 at 4 threads, beside the slice's second release run, passed in 1,002 s. The commit after it changes the README and this record only.
 
 What is open
 ------------

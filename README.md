@@ -42,7 +42,12 @@ SS, IR 0.76%). make signoff ran every own check at commit 9ee86f1 and each
 passes, flat timing among them (setup +6.9 ps at SS, hold +2.5 ps at FF); its
 closing summary, which reads the first top sign-off, exits with a failure.
 `make handoff` (HANDOFF PASS, 35 files) and `make netlist-bench` (NETLIST
-BENCH PASS) pass on that build.
+BENCH PASS) pass on that build. The release bars, `signoff run --release` on both
+levels at commit 42527f1 on the same databases, each into a folder of its
+own, give **SIGNOFF PASS** on both (the slice 28 checks, the top 29, with
+the figures of runs/signoff.csv within their bars); the slice's first
+release run lost its routing check when the machine ran out of memory with
+both release runs and a CI dry run side by side, and passed when run again.
 
 **RTL freeze** is declared at the commit that adds run record *Sixth full
 pass*. Since then the RTL has changed twice: for the ECN average's rounding
